@@ -1,0 +1,479 @@
+Interface
+=========
+
+``zumaia_hge`` takes frames of feature matches on an AXI4-Stream slave port, estimates one homography for each frame and
+returns its eight coefficients and inlier count on an AXI4-Stream master port. Both streams run on ``core_clk``. A
+four-phase register port on ``reg_clk`` carries configuration, the sampling schedule and status. The two clocks are
+asynchronous, and each has its own active-low reset.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Parameter
+     - Default
+     - Range
+     - Meaning
+   * - ``LANES``
+     - 4
+     - 3 to 6
+     - Number of scoring lanes. It changes throughput only, never a result.
+   * - ``SCAN_CHAINS``
+     - 32
+     -
+     - Width of ``scan_in`` and ``scan_out``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 14 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 250 MHz, asynchronous to ``core_clk``.
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low.
+   * - ``match_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - Match beat.
+   * - ``match_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - Match beat valid.
+   * - ``match_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - Last beat of a frame.
+   * - ``match_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - Block accepts a match beat.
+   * - ``result_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - Result beat.
+   * - ``result_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Result beat valid.
+   * - ``result_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Ninth beat of a result.
+   * - ``result_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - Receiver accepts a result beat.
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Register access request.
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - Word address.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Access done.
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, held at 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     -
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     -
+     - Scan chain outputs, constant 0 until the chains are stitched.
+
+Every data input is captured by a flop at the boundary, and every output is driven by a flop. ``match_tready``,
+``result_tvalid`` and ``reg_ack`` pass through one AND gate that forces them low while their own reset is asserted. No
+combinational path runs from an input to an output, so ``match_tready`` never depends on ``match_tvalid`` in the same
+cycle. ``result_tready`` is the one exception to boundary capture, because it loads the result output flops at the same
+edge.
+
+Match stream
+------------
+
+A beat moves at a rising edge of ``core_clk`` at which ``match_tvalid`` and ``match_tready`` are both high. Each beat holds
+one match, and the beats of a frame are numbered from 0 in the order received.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - X
+     - First image, x. Signed 16-bit code, value = code x 2\ :sup:`-15`.
+   * - 31:16
+     - Y
+     - First image, y, same format.
+   * - 47:32
+     - U
+     - Second image, x, same format.
+   * - 63:48
+     - V
+     - Second image, y, same format.
+
+The matcher sends matches best first, because the sampler draws from the first n matches of a frame.
+
+A frame ends at the beat that carries ``match_tlast`` or at its 2,048th beat, whichever comes first. N is the number of
+beats in the frame (1 to 2,048). Estimation starts when the frame ends.
+
+``match_tready`` is low in these cases:
+
+* while a frame is being estimated, except while the tail of an overrun is discarded,
+* between frames while CTRL.ENABLE is 0,
+* from the moment ``core_rst_n`` is asserted until the core is out of reset.
+
+CTRL.ENABLE is sampled between frames. Clearing it during a frame stops no beat of that frame.
+
+Result stream
+-------------
+
+Each frame gives exactly one result of nine beats. A beat moves at a rising edge of ``core_clk`` at which ``result_tvalid``
+and ``result_tready`` are both high, and the next beat is presented from that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Beat
+     - Content
+     - Format
+   * - 0
+     - h11
+     - FP32
+   * - 1
+     - h12
+     - FP32
+   * - 2
+     - h13
+     - FP32
+   * - 3
+     - h21
+     - FP32
+   * - 4
+     - h22
+     - FP32
+   * - 5
+     - h23
+     - FP32
+   * - 6
+     - h31
+     - FP32
+   * - 7
+     - h32
+     - FP32
+   * - 8
+     - inlier count
+     - Unsigned, zero-extended to 32 bits. ``result_tlast`` is high on this beat only.
+
+h33 is 1 and is not sent. Each coefficient is a signed 16-bit code q with value q x 2\ :sup:`-13` (range -4 to just
+below 4), converted exactly to FP32, and a zero code is sent as +0 (0x00000000). A frame of fewer than four matches gives
+the identity (h11 = h22 = 1.0, all others +0) with count 0, without estimation. The coefficients and count are bit-exact
+against the reference model.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid. These must stay stable until
+   ``reg_ack`` is high.
+2. The block raises ``reg_ack``. After a read, ``reg_rdata`` is valid while ``reg_ack`` stays high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host must not raise ``reg_req`` again until it has seen ``reg_ack`` low.
+
+Every address is acknowledged, including unmapped ones. ID_STATUS is answered in the ``reg_clk`` domain alone, and
+``reg_ack`` rises at the second rising edge of ``reg_clk`` at which ``reg_req`` is high. Every other address is answered
+by the core. The request crosses to ``core_clk`` as a toggle with the address and write data held stable, and the
+completion returns the same way with the read data. When the core answers within two ``core_clk`` cycles of receiving
+the access, ``reg_ack`` rises at the fifth ``reg_clk`` edge after the edge that first samples ``reg_req`` high. A slower
+answer from the core adds its own delay, so the host should wait for ``reg_ack`` without a time limit. ``reg_ack`` falls
+at the second ``reg_clk`` edge after ``reg_req`` falls.
+
+Register map
+------------
+
+Addresses are word addresses on ``reg_addr[9:0]``. Bits that a field does not cover read as 0 and ignore writes.
+Registers marked RAZ/WI read as zero and ignore writes. Writes to read-only registers are ignored and acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID_STATUS
+     - RO
+     - 0x5A484710
+     - [31:8] identifier 0x5A4847, [7:4] version 1, [3:1] 0, [0] CORE_READY
+   * - 0x001
+     - CTRL
+     - RW
+     - 0x00000000
+     - [0] ENABLE. Frames are accepted only while it is 1.
+   * - 0x002
+     - STATUS
+     - RO, W1C [3]
+     - 0x00000000
+     - [0] LOADING, [1] ESTIMATING, [2] RESULT_PENDING, [3] OVERRUN (sticky, writing 1 clears it)
+   * - 0x003
+     - INLIER_THR
+     - RW
+     - 0x00000080
+     - [15:0] inlier threshold on the scaled error
+   * - 0x004
+     - PIVOT_MIN
+     - RW
+     - 0x358637BD
+     - [31:0] FP32 pivot limit (1e-6), positive
+   * - 0x005
+     - AREA_MIN
+     - RW
+     - 0x00010000
+     - [31:0] unsigned limit of the collinearity pre-test
+   * - 0x006
+     - MAX_DRAWS
+     - RW
+     - 0x00000400
+     - [15:0] draws per frame, rejected ones included
+   * - 0x007
+     - STOP_LOG
+     - RW
+     - 0x0000049B
+     - [15:0] ln(1/eta) in unsigned Q8.8
+   * - 0x008
+     - SEED
+     - RW
+     - 0x2545F491
+     - [31:0] sampler seed. 0 acts as 1.
+   * - 0x009
+     - SCHED_LEN
+     - RW
+     - 0x00000000
+     - [8:0] schedule words in use. Values above 256 act as 256.
+   * - 0x010
+     - STAT_FRAMES
+     - RO
+     - 0x00000000
+     - results sent since the core reset
+   * - 0x011
+     - STAT_DRAWS
+     - RO
+     - 0x00000000
+     - draws made, including draws abandoned at a stop
+   * - 0x012
+     - STAT_REJECTS
+     - RO
+     - 0x00000000
+     - minimal attempts rejected, by the pre-test or later
+   * - 0x013
+     - STAT_PRETEST_REJECTS
+     - RO
+     - 0x00000000
+     - attempts rejected by the pre-test
+   * - 0x014
+     - STAT_HYPOTHESES
+     - RO
+     - 0x00000000
+     - hypotheses scored outside refits
+   * - 0x015
+     - STAT_REFITS
+     - RO
+     - 0x00000000
+     - refit solves
+   * - 0x016
+     - STAT_SCORE_CYCLES
+     - RO
+     - 0x00000000
+     - scoring cycles
+   * - 0x017
+     - STAT_SCORE_TESTS
+     - RO
+     - 0x00000000
+     - match tests completed in scoring passes
+   * - 0x018
+     - STAT_REFIT_CYCLES
+     - RO
+     - 0x00000000
+     - refit cycles
+   * - 0x019
+     - STAT_SOLVE_CYCLES
+     - RO
+     - 0x00000000
+     - solver cycles spent on minimal attempts
+   * - 0x01A
+     - STAT_ACCEPT_CYCLES
+     - RO
+     - 0x00000000
+     - solver cycles spent on accepted minimal attempts
+   * - 0x100 to 0x1FF
+     - SCHEDULE[0..255]
+     - RW
+     - unknown
+     - [31:12] T, [11:0] n
+   * - all others
+     -
+     - RAZ/WI
+     -
+     -
+
+CORE_READY is 1 while the core is out of reset as seen in the ``reg_clk`` domain. It reads 0 from the assertion of
+``core_rst_n`` until two ``reg_clk`` edges after its release.
+
+The schedule lives in an SRAM, which no reset initializes. Word p grows the sample pool: once the frame's draw count
+reaches T\ :sub:`p`, the sampler moves on to word p + 1, and while word p is in use samples are drawn from the first
+n\ :sub:`p` matches, taken as at least 4 and at most N. Past the last word in use the pool is all N matches. The
+Specification, section Sampler, gives the exact rule.
+
+The configuration registers (0x003 to 0x009) are copied when estimation starts, so a frame is estimated with the values
+that held at its start. STAT_FRAMES counts from the core reset. The other statistics (0x011 to 0x01A) are per frame. They
+clear when estimation starts and hold their values after it ends, so they can be read while the next frame loads.
+
+Statistics
+----------
+
+The lane rate of a frame is STAT_SCORE_TESTS / (``LANES`` x STAT_SCORE_CYCLES).
+
+A scoring pass tests every match of the frame against one hypothesis. STAT_SCORE_TESTS grows by N for each scoring pass
+that completes outside refits. A pass abandoned by a freeze or a stop adds nothing, and refit passes count in neither
+register.
+
+Scoring cycles are the ``core_clk`` cycles from the first cycle of the frame's first scoring pass to the cycle in which
+the count of the last hypothesis is known, less the refit cycles. Refit cycles run from the cycle after a count
+comparison finds a new best until the cycle in which the frozen or next hypothesis restarts at match 0, or until
+estimation ends if no hypothesis is left.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - SCHEDULE written while the sampler reads it
+     - The write is performed. Whether the frame in progress reads the old or the new word is free.
+   * - Configuration register written during estimation
+     - The register takes the value, and a read returns it. The frame in progress keeps the copy taken at its start,
+       so the value acts from the next frame.
+   * - CTRL.ENABLE cleared during a frame
+     - The frame is loaded and estimated to the end. No further frame is accepted until ENABLE is 1.
+   * - Statistics read during estimation
+     - The read returns the running value at the time the core performs the access.
+   * - Result held by back-pressure while the next frame arrives
+     - The next frame is loaded and estimated. Its result waits until the ninth beat of the previous result has gone,
+       then follows it without reordering. No beat is dropped or repeated.
+   * - A frame of more than 2,048 beats, or with ``match_tlast`` missing
+     - The frame ends at its 2,048th beat, N = 2,048, and estimation starts. The following beats are accepted and
+       discarded up to and including the next beat with ``match_tlast``, and STATUS.OVERRUN is set. ``match_tready``
+       stays high during the discard although estimation runs. The next frame starts with the beat after that one.
+   * - STATUS.OVERRUN set by a frame in the cycle in which a write of 1 clears it
+     - The flag stays set, so the new overrun is not lost.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its own clock through a two-flop synchronizer. Each
+is also brought into the other clock domain, asserting there at once and releasing after two edges of that domain's
+clock. Every flop other than those of the synchronizers is reset synchronously, so the reset must be held while the
+clocks run.
+
+Each reset must stay low for at least 20 ns with both clocks running, which is 20 ``core_clk`` and 5 ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - All core state returns to its reset value: the registers of the map (except the schedule SRAM, whose contents are
+       not initialized), the frame being loaded, the estimation and any result not yet sent. ``match_tready`` and
+       ``result_tvalid`` are low from the assertion. A result beat is never presented again after the reset. ID_STATUS
+       is still answered, with CORE_READY 0. A register access to any other address that is pending when the reset
+       asserts is not acknowledged. If ``reg_req`` is still high after the reset ends, the access is performed anew.
+       An access acknowledged before the reset keeps ``reg_ack`` high until ``reg_req`` falls.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` is low from the assertion, and a pending access is not acknowledged. The core keeps its
+       configuration, its frame, its estimation and its result. An access that had already reached the core is
+       completed there, so a write can take effect without an acknowledge. If ``reg_req`` is still high after the reset
+       ends, the access is performed anew.
+   * - both
+     - Both of the above.
+
+No core register access is acknowledged while the core is in reset. The crossing is cleared on both sides while either
+reset is asserted, so a reset of one domain alone causes no access that the host did not request and no acknowledge
+that the core did not give. A write may reach the core twice, once before the reset and once when it is performed anew,
+and in both cases it writes the same value to the same address.
+
+An access may be requested in the first ``reg_clk`` cycle after either reset is released. An access to ID_STATUS is
+answered at once. Any other access waits in the block until both resets have ended in both domains.
