@@ -1,0 +1,2 @@
+../../../rtl/solver/hge_fma.sv
+tb_fma.sv
