@@ -3,6 +3,7 @@ module hge_core #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic [63:0] match_tdata,
@@ -221,6 +222,7 @@ module hge_core #(
   hge_ingest u_ingest (
     .clk          (clk),
     .rst_n        (rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .match_tdata  (match_tdata),
     .match_tvalid (match_tvalid),
@@ -504,6 +506,7 @@ module hge_core #(
   hge_result u_result (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .load          (res_load),
     .load_coef     (res_coef),

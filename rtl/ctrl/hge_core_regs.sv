@@ -45,10 +45,7 @@ module hge_core_regs (
   output logic [8:0]  cfg_sched_len
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5A48_4711;
-
   // register addresses
-  localparam logic [9:0] A_ID         = 10'h000;
   localparam logic [9:0] A_CTRL       = 10'h001;
   localparam logic [9:0] A_STATUS     = 10'h002;
   localparam logic [9:0] A_INLIER_THR = 10'h003;
@@ -229,7 +226,6 @@ module hge_core_regs (
   // read mux
   always_comb begin
     case (req_addr)
-      A_ID:         read_value = ID_VALUE;
       A_CTRL:       read_value = {31'd0, enable};
       A_STATUS:     read_value = {28'd0, overrun_flag, result_pending, estimating, loading};
       A_INLIER_THR: read_value = {16'd0, inlier_thr};

@@ -1,6 +1,7 @@
 module hge_result (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         load,
   input  logic [127:0] load_coef,
@@ -98,6 +99,6 @@ module hge_result (
     end
   end
 
-  assign result_tvalid = out_valid & rst_n;
+  assign result_tvalid = out_valid & port_rst_n;
 
 endmodule

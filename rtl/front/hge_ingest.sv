@@ -1,6 +1,7 @@
 module hge_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic [63:0] match_tdata,
   input  logic        match_tvalid,
@@ -66,7 +67,7 @@ module hge_ingest (
     end
   end
 
-  assign match_tready = ready & rst_n;
+  assign match_tready = ready & port_rst_n;
 
   // frame state
   assign last_slot = (count == 11'd2047);

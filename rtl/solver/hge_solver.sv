@@ -504,7 +504,7 @@ module hge_solver (
   assign load_next = bulk_load + 6'd1;
   assign load_next_refit = busy ? refit : refit_start;
   assign load_next_entry = refit_entry(load_next);
-  assign load_next_sum = refit_sums[48 * load_next_entry[12:8] +: 48];
+  assign load_next_sum = (load_next_entry[12:8] < 5'd23) ? refit_sums[48 * load_next_entry[12:8] +: 48] : 48'd0;
   assign load_next_code = slot[load_next[1:0]][16 * load_next[3:2] +: 16];
   assign load_next_high = load_next_sum[47] ? (24'd0 - load_next_sum[47:24]) : load_next_sum[47:24];
   assign load_next_magnitude = load_next_code[15] ? (16'd0 - load_next_code) : load_next_code;

@@ -67,8 +67,9 @@ module hge_solver_rf (
     end
   end
 
-  assign first_data = matrix[read_first];
-  assign second_data = matrix[read_second];
+  // indices past the matrix read zero, so simulation and netlist agree
+  assign first_data = (read_first < 7'(MATRIX)) ? matrix[read_first] : 32'd0;
+  assign second_data = (read_second < 7'(MATRIX)) ? matrix[read_second] : 32'd0;
   assign factor_data = factor[read_factor];
 
 endmodule

@@ -1,6 +1,6 @@
 module zumaia_hge #(
-  parameter int LANES = 4,
-  parameter int SCAN_CHAINS = 32
+  parameter int LANES = 3,
+  parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
@@ -30,6 +30,7 @@ module zumaia_hge #(
 );
 
   logic        core_rst_sync_n;
+  logic        core_port_rst_n;
   logic        reg_rst_sync_n;
   logic        core_rst_in_reg_n;
   logic        reg_rst_in_core_n;
@@ -53,6 +54,13 @@ module zumaia_hge #(
     .clk    (core_clk),
     .arst_n (core_rst_n),
     .rst_n  (core_rst_sync_n)
+  );
+
+  // a copy with few loads forces the stream outputs low as soon as the reset asserts
+  hge_reset_sync u_core_port_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (core_port_rst_n)
   );
 
   hge_reset_sync u_reg_reset_sync (
@@ -117,6 +125,7 @@ module zumaia_hge #(
   ) u_core (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .match_tdata   (match_tdata),
     .match_tvalid  (match_tvalid),

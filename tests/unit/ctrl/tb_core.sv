@@ -56,6 +56,7 @@ module tb_core;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (1'b0),
     .match_tdata   (match_tdata),
     .match_tvalid  (match_tvalid),
