@@ -296,9 +296,10 @@ module tb_core;
         errors++;
       end
     end
+    // the register port answers ID_STATUS itself, so the core reads zero there
     read_reg(10'h000, value);
-    if (value !== 32'h5A48_4711) begin
-      $display("BENCH FAIL ID_STATUS reads %08h", value);
+    if (value !== 32'h0000_0000) begin
+      $display("BENCH FAIL address 0 of the core reads %08h", value);
       errors++;
     end
     write_reg(10'h001, 32'd1);
