@@ -189,6 +189,15 @@ beats in the frame (1 to 2,048). Estimation starts when the frame ends.
 
 CTRL.ENABLE is sampled between frames. Clearing it during a frame stops no beat of that frame.
 
+``match_tready`` is a flop output, so it falls one cycle after the beat that ends a frame. A beat accepted in that
+cycle is held in the skid register and becomes beat 0 of the next frame, which is loaded once the estimation has
+ended. The same holds for the cycle after CTRL.ENABLE is seen low. A source that must not run ahead of the result
+holds ``match_tvalid`` low after the last beat of a frame.
+
+A frame that ends while an earlier result still waits for ``result_tready`` is estimated at once, and its result
+waits in the estimator until the earlier result's ninth beat has gone. ``match_tready`` stays low from the end of
+that estimation until its result has moved to the result stream, so at most one result waits behind another.
+
 Result stream
 -------------
 
