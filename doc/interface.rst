@@ -191,7 +191,7 @@ CTRL.ENABLE is sampled between frames. Clearing it during a frame stops no beat 
 
 ``match_tready`` is a flop output, so it falls one cycle after the beat that ends a frame. A beat accepted in that
 cycle is held in the skid register and becomes beat 0 of the next frame, which is loaded once the estimation has
-ended. The same holds for the cycle after CTRL.ENABLE is seen low. A source that must not run ahead of the result
+ended. A source that must not run ahead of the result
 holds ``match_tvalid`` low after the last beat of a frame.
 
 A frame that ends while an earlier result still waits for ``result_tready`` is estimated at once, and its result

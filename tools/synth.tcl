@@ -32,6 +32,12 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 foreach folder $::env(SYNTH_INCLUDES) {
     lappend options -include $folder
 }
+
+# The counting run keeps every unit as a module, with logic still optimized across
+# their borders, so its cells can be counted by unit. The flat run is the one laid out.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+    set_keep_hierarchy -all -min_size 0 -across
+}
 read_rtl {*}$options {*}$sources
 
 # registers stay as written and store their own polarity, for the register checks and the equivalence proof
