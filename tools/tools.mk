@@ -1,0 +1,35 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+synth_run = SYNTH_FILES=$(1)/files.f SYNTH_DIR=$(1) SYNTH_SDC=$(FUNC_SDC) SYNTH_KEEP_UNITS=$(2) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_INCLUDES='$(RTL_INCLUDES)' \
+	timeout $(SYNTH_TIMEOUT) $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl design.json
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(call synth_run,$(SYNTH_DIR),0)
+	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+
+$(UNITS_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl design.json
+	mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/files.f
+	$(call synth_run,$(UNITS_DIR),1)
+
+# each layout stage starts from the database of the one before
+define layout_stage
+$(LAYOUT_DIR)/$(1).def: $(if $(2),$(LAYOUT_DIR)/$(2).def,$(NETLIST)) flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(FUNC_SDC) constraints/crossings.sdc
+	mkdir -p $(LAYOUT_DIR)
+	NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_FROM=$(2) \
+	timeout $(LAYOUT_TIMEOUT) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing|No valid ports? found' $(LAYOUT_DIR)/$(1).log
+endef
+$(eval $(call layout_stage,floorplan,))
+$(eval $(call layout_stage,pins,floorplan))
+$(eval $(call layout_stage,power,pins))
+$(eval $(call layout_stage,scan,power))
+$(eval $(call layout_stage,place,scan))
+$(eval $(call layout_stage,repair,place))
