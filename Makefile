@@ -28,6 +28,7 @@ all: layout
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/checks.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 

@@ -1,0 +1,80 @@
+SIMULATOR := poppy
+SIM_THREADS ?= 4
+CHECKS_DIR ?= $(BUILD)/checks
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CHAIN_FILE ?= $(dir $(SCAN_NETLIST))chains.tsv
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+BROKEN_CHAIN ?= 7
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_PHASES ?= 0.3 2.7
+
+# gate models from the kit's Liberty, which gives the clock gate no function
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken
+
+$(CELL_MODELS): tools/checks.mk
+	mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@' \
+	  > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; rm -f $@; exit 1; }
+
+# The trace writes the chain table even where it fails, and the shift still runs,
+# so that the log shows which chains lose the pattern. The trace is also held to
+# the chain file of the stitching step, unless SCAN_CHAIN_FILE is empty.
+define scan_shift
+	rm -rf $(2)
+	mkdir -p $(2)
+	status=0; \
+	python3 tests/scan/scan_chains.py --netlist $(1) --models $(CELL_MODELS) $(MODELS) \
+	  $(if $(3),--chains $(3)) --table $(2)/chains.hex --report $(2)/chains.tsv --stubs $(2)/stubs.v || status=1; \
+	printf '%s\n' $(CELL_MODELS) $(2)/stubs.v $(MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2)/files.f; \
+	$(SIMULATOR) sim -f $(2)/files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +chains=$(2)/chains.hex > $(2)/shift.log 2>&1 || status=1; \
+	grep -E 'FAIL|PASS|rror' $(2)/shift.log | head -40; \
+	grep -q '^SCAN SHIFT PASS' $(2)/shift.log || status=1; \
+	exit $$status
+endef
+
+scan-shift: $(CELL_MODELS)
+	@test -s $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR),$(SCAN_CHAIN_FILE))
+
+# One SI pin of chain BROKEN_CHAIN is moved to its flop's D, so this target must fail.
+scan-shift-broken: $(CELL_MODELS)
+	@test -s $(SCAN_NETLIST) || { echo "scan-shift-broken: no netlist $(SCAN_NETLIST)"; exit 1; }
+	mkdir -p $(SCAN_DIR)-broken-input
+	python3 tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --models $(CELL_MODELS) $(MODELS) \
+	  --break-chain $(BROKEN_CHAIN) --broken-netlist $(SCAN_DIR)-broken-input/final.v
+	$(call scan_shift,$(SCAN_DIR)-broken-input/final.v,$(SCAN_DIR)-broken,$(SCAN_CHAIN_FILE))
+
+define xcheck_run
+	mkdir -p $(2)
+	printf '%s\n' $(1) $(MODELS) tests/xcheck/xcheck_tb.sv > $(2)/files.f
+	status=0; \
+	for phase in $(XCHECK_PHASES); do \
+	  $(SIMULATOR) sim -f $(2)/files.f --top xcheck_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    --build-threads $(SIM_THREADS) +reg_phase=$$phase > $(2)/phase_$$phase.log 2>&1 || status=1; \
+	  grep -E 'FAIL|PASS|rror' $(2)/phase_$$phase.log | head -10; \
+	  grep -q '^XCHECK PASS' $(2)/phase_$$phase.log || status=1; \
+	done; \
+	exit $$status
+endef
+
+xcheck:
+	rm -rf $(XCHECK_DIR)
+	$(call xcheck_run,$(RTL_FILES),$(XCHECK_DIR))
+
+# A copy of the result stage without the reset of out_valid, so this target must fail.
+xcheck-broken:
+	rm -rf $(XCHECK_DIR)-broken
+	mkdir -p $(XCHECK_DIR)-broken
+	sed '0,/out_valid *<= *1.b0;/{//d}' rtl/ctrl/hge_result.sv > $(XCHECK_DIR)-broken/hge_result.sv
+	! cmp -s rtl/ctrl/hge_result.sv $(XCHECK_DIR)-broken/hge_result.sv
+	$(call xcheck_run,$(patsubst rtl/ctrl/hge_result.sv,$(XCHECK_DIR)-broken/hge_result.sv,$(RTL_FILES)),$(XCHECK_DIR)-broken)
