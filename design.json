@@ -57,14 +57,31 @@
   ],
   "bench": {
     "top": "zumaia_hge_tb",
-    "files": [],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/hge_tb_pkg.sv",
+      "tb/zumaia_hge_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small +seed=1",
+      "+test=schedule +seed=1",
+      "+test=refits",
+      "+test=overwrite +seed=1",
+      "+test=overrun +seed=1",
+      "+test=regs +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=crossing +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
