@@ -18,13 +18,13 @@ Parameters
      - Range
      - Meaning
    * - ``LANES``
-     - 4
+     - 3
      - 3 to 6
      - Number of scoring lanes. It changes throughput only, never a result.
    * - ``SCAN_CHAINS``
-     - 32
+     - 40
      -
-     - Width of ``scan_in`` and ``scan_out``.
+     - Width of ``scan_in`` and ``scan_out``. Chains 0 to 38 hold ``core_clk`` flops, chain 39 the ``reg_clk`` flops.
 
 Ports
 -----

@@ -90,7 +90,7 @@ products need at one match every four cycles.
 
 Decision. The statement of work asks for LANES between 3 and 6, chosen to come nearest 49,000 cells while the
 measured solve schedule holds lane_rate. LANES = 3 gives 64,065 cells, the nearest of the four; LANES = 4 gives
-72,427 and five or six lanes more still. With three lanes a pass over 2,048 matches takes 1,365 cycles, against
+72,427 and five or six lanes more still. With three lanes a pass over 2,048 matches takes 1,366 cycles, against
 437 to 439 cycles for an accepted minimal solve and 22 for a pre-test reject (solver unit bench), so the solver
 keeps the queue full with a wide margin. LANES = 3 was set as the top's default in commit cd34a76. The bank pairs no
 longer map to lanes, so the floorplan is redrawn for three lanes.
@@ -98,5 +98,6 @@ longer map to lanes, so the floorplan is redrawn for three lanes.
 Open: the count is 31% over the statement of work's 49,000 cells. The largest contributors against the plan are the
 lanes, the solver's register file and the broadcast's hypothesis registers.
 
-SCAN_CHAINS was set to 40 for at most 500 flops a chain: 16,045 core_clk registers over 39 chains (about 412 each)
-and the 207 register-port flops on the fortieth.
+SCAN_CHAINS was set to 40 for at most 500 flops a chain. Of the 16,254 registers of the current netlist, 16,125 are
+clocked by core_clk (the register port's core side among them) and 129 by reg_clk, so the 39 core chains hold about
+413 flops each and the fortieth the reg_clk flops.
