@@ -341,6 +341,46 @@ def case_random(seed, sizes):
     return config, [], records, "random frames of %s matches" % ", ".join(str(size) for size in sizes)
 
 
+def case_corner():
+    rng = random.Random(0x5A0C)
+    # the first eight matches follow one homography and the next eight another
+    first, second = homography(rng), homography(rng)
+    pools = [inlier(rng, first, 2) for _ in range(8)] + [inlier(rng, second, 2) for _ in range(8)]
+    # The largest |X| of each four-match frame is a code whose reciprocal seed and its neighbour in the table
+    # give reciprocals one unit apart after two Newton steps, and the difference reaches the result.
+    samples = [
+        [(-13894, 8559, -11281, 12745), (20418, -10510, 18363, -12125),
+         (-12624, 6686, -10563, 10833), (9029, -24882, 3225, -25145)],
+        [(-20418, 25115, -26193, 20106), (-5411, -20063, -3615, -22073),
+         (-13041, 2104, -14668, -1991), (-5207, -24981, -2684, -26739)],
+        [(19434, -8185, 16090, -5247), (-1086, -18876, -2399, -18077),
+         (865, -28048, 639, -25728), (2190, -15684, 193, -14802)],
+    ]
+    # word 0 keeps n at 8 up to draw 32, past the draw limit
+    schedule = [schedule_word(32, 8), schedule_word(0xFFFFF, 16)]
+    config = configured(seed=0x0C0DE5EE, sched_len=len(schedule), max_draws=6, stop_log=0x0100)
+    records = [record(pools)] + [record(matches) for matches in samples]
+    return config, schedule, records, "a schedule threshold above 31, four-match frames near reciprocal seed steps"
+
+
+def case_pivot_limit():
+    rng = random.Random(0x5A0D)
+    h = homography(rng)
+    # first-image coordinates below PIVOT_MIN, so a sample that passes the pre-test fails at its first pivot
+    tiny = []
+    for _ in range(6):
+        x, y = rng.randint(-300, 300), rng.randint(-300, 300)
+        u, v = project(h, x / 32768, y / 32768)
+        tiny.append((x, y, clamp16(round(u * 32768)), clamp16(round(v * 32768))))
+    spread = [inlier(rng, h, 2) for _ in range(6)]
+    # every draw of these four matches fails at a later pivot
+    late = [(-13894, 8559, -11281, 12745), (20418, -10510, 18363, -12125),
+            (-12624, 6686, -10563, 10833), (9029, -24882, 3225, -25145)]
+    config = configured(seed=0x5EED0B0E, pivot_min=0x3C800000, area_min=0x1000, max_draws=6, stop_log=0x0100)
+    records = [record(tiny), record(late), record(spread)]
+    return config, [], records, "PIVOT_MIN of 2^-6 against a first and a later pivot, then a frame that passes"
+
+
 BUILDERS = {
     "workload": case_workload,
     "small_frames": case_small_frames,
@@ -353,6 +393,8 @@ BUILDERS = {
     "overrun": case_overrun,
     "random_a": lambda: case_random(0xA, (640, 230)),
     "random_b": lambda: case_random(0xB, (410, 800)),
+    "corner": case_corner,
+    "pivot_limit": case_pivot_limit,
 }
 
 

@@ -833,6 +833,8 @@ module zumaia_hge_tb;
     run_case_by_frame("small_frames", 1'b0, 5.0e5);
     run_case_by_frame("collinear", 1'b0, 5.0e5);
     run_case_by_frame("identical", 1'b0, 1.0e6);
+    run_case_by_frame("corner", 1'b0, 5.0e5);
+    run_case_by_frame("pivot_limit", 1'b0, 5.0e5);
   endtask
 
   task automatic check_schedule_words(input int count, input string context_text);

@@ -9,7 +9,7 @@ import scoring
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = ["workload", "small_frames", "collinear", "identical", "sched_beyond", "sched_last",
-         "refits", "overwrite", "overrun", "random_a", "random_b"]
+         "refits", "overwrite", "overrun", "random_a", "random_b", "corner", "pivot_limit"]
 
 
 def read_hex(path):
