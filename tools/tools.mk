@@ -20,9 +20,10 @@ $(UNITS_NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth
 
 # each layout stage starts from the database of the one before
 define layout_stage
-$(LAYOUT_DIR)/$(1).def: $(if $(2),$(LAYOUT_DIR)/$(2).def,$(NETLIST)) flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(FUNC_SDC) constraints/crossings.sdc
+$(LAYOUT_DIR)/$(1).def: $(if $(2),$(LAYOUT_DIR)/$(2).def,$(NETLIST)) flow/$(1).tcl flow/setup.tcl flow/settings.tcl \
+	  tools/layout_hooks.tcl $(FUNC_SDC) constraints/crossings.sdc
 	mkdir -p $(LAYOUT_DIR)
-	NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_FROM=$(2) \
+	NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_FROM=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl \
 	timeout $(LAYOUT_TIMEOUT) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	  || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing|No valid ports? found' $(LAYOUT_DIR)/$(1).log
@@ -32,4 +33,12 @@ $(eval $(call layout_stage,pins,floorplan))
 $(eval $(call layout_stage,power,pins))
 $(eval $(call layout_stage,scan,power))
 $(eval $(call layout_stage,place,scan))
-$(eval $(call layout_stage,repair,place))
+$(eval $(call layout_stage,stitch,place))
+$(eval $(call layout_stage,repair,stitch))
+$(eval $(call layout_stage,cts,repair))
+$(eval $(call layout_stage,groute,cts))
+$(eval $(call layout_stage,route,groute))
+$(eval $(call layout_stage,eco,route))
+$(eval $(call layout_stage,final,eco))
+$(LAYOUT_DIR)/stitch.def $(LAYOUT_DIR)/final.def: flow/chains.tcl
+include tools/equivalence.mk
