@@ -19,11 +19,11 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 UNITS_DIR := $(SYNTH_DIR)/units
 UNITS_NETLIST := $(UNITS_DIR)/$(DESIGN).v
 LAYOUT_DIR ?= $(BUILD)/layout
-STAGES := floorplan pins power scan place repair
+STAGES := floorplan pins power scan place stitch repair cts groute route eco final
 
-.PHONY: all synth counts layout $(STAGES) picture check-floorplan clean
+.PHONY: all synth counts layout $(STAGES) gds picture check-floorplan clock-trees slvt-share signoff clean
 
-all: layout
+all: gds
 
 .DELETE_ON_ERROR:
 
@@ -42,7 +42,7 @@ layout: repair
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(LAYOUT_DIR)/$(stage).def))
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: $(LAYOUT_DIR)/repair.def flow/picture.tcl
 	mkdir -p $(LAYOUT_DIR)/picture
@@ -51,8 +51,69 @@ doc/layout_placed.png: $(LAYOUT_DIR)/repair.def flow/picture.tcl
 	  || { tail -20 $(LAYOUT_DIR)/picture/picture.log; exit 1; }
 	cp $(LAYOUT_DIR)/picture/placed.png $@
 
+doc/layout_routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	mkdir -p $(LAYOUT_DIR)/picture
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/picture/routed.png PICTURE_HIDDEN='M1 M8 M9 V7 V8' \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/picture/routed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture/routed.log; exit 1; }
+	cp $(LAYOUT_DIR)/picture/routed.png $@
+
 check-floorplan: $(LAYOUT_DIR)/repair.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
+# GDS
+# The cells' layouts come from the kit at run time. The technology file names its
+# LEFs relative to the DEF's folder, so it is written beside the DEF.
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(LAYOUT_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR)
+
+# The memories have no layout of their own and stay empty cells.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' timeout 1800 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]' $(LAYOUT_DIR)/gds.log
+
+# project checks of the final layout
+clock-trees: $(LAYOUT_DIR)/final.def scripts/clock_tree.tcl
+	mkdir -p $(LAYOUT_DIR)/clocks
+	CLOCK_DEF=$< CLOCK_REPORT=$(LAYOUT_DIR)/clocks/clock_trees.tsv \
+	timeout 1800 openroad -no_init -threads $(THREADS) -exit scripts/clock_tree.tcl > $(LAYOUT_DIR)/clocks/clock_trees.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clocks/clock_trees.log; exit 1; }
+	tail -8 $(LAYOUT_DIR)/clocks/clock_trees.log
+
+slvt-share: $(LAYOUT_DIR)/final.def
+	python3 scripts/slvt_share.py $<
+
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: gds
+	status=0; \
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl || status=1; \
+	$(MAKE) clock-trees || status=1; \
+	$(MAKE) slvt-share || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+
+# continuous integration
+.PHONY: ci
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) repair
+	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/repair.def --settings flow/settings.tcl

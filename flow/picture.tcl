@@ -8,10 +8,15 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros under the M5 and M6 straps, without the upper mesh
-set hidden {}
-foreach layer {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend hidden -display_option [list "Layers/$layer" false]
+# The placed picture shows cells and macros under the M5 and M6 straps, and the
+# routed one the signal layers, both without the upper mesh.
+set hidden {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+    set hidden $::env(PICTURE_HIDDEN)
 }
-save_image -width 1000 {*}$hidden -display_option {Misc/Instances/names false} $::env(PICTURE)
+set options {}
+foreach layer $hidden {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 1000 {*}$options -display_option {Misc/Instances/names false} $::env(PICTURE)
 exit

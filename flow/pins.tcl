@@ -25,7 +25,9 @@ proc bits {name first last} {
 
 # Pins go pin_pitch apart along an edge, from the given point, each on a routing
 # track and just inside the die. The notch edges are no edges of the bounding
-# box, so every place is given exactly.
+# box, so every place is given exactly. The router takes the notch for a wide
+# obstruction, so pins on its edges stand back from it by its spacing to wide
+# metal on M4 and M5.
 proc on_track {value offset pitch} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
@@ -35,9 +37,9 @@ proc place_row {names edge start} {
     foreach name $names {
         switch $edge {
             south { set location [list $start 0.042] }
-            notch_south { set location [list $start [expr {$::notch_y - 0.042}]] }
+            notch_south { set location [list $start [expr {$::notch_y - 0.042 - $::notch_pin_setback}]] }
             west { set location [list 0.042 $start] }
-            notch_west { set location [list [expr {$::notch_x - 0.042}] $start] }
+            notch_west { set location [list [expr {$::notch_x - 0.042 - $::notch_pin_setback}] $start] }
         }
         if {$edge in {south notch_south}} {
             place_pin -pin_name $name -layer $::vertical_pin_layer -location $location -pin_size {0.024 0.084}

@@ -1,8 +1,46 @@
 source flow/setup.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# A data port that meets logic gets a buffer beside its pin, so that its load
+# and drive stay those of one cell. Ports that meet only buffers or registers
+# stay as they are, and clock ports get their buffers from the tree.
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
+    set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+    set outside [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $outside
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outside
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outside
+    }
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {max([$pin xMin], round($core_margin * $dbu))}] [expr {max([$pin yMin], round($core_margin * $dbu))}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "repair: $buffered ports buffered"
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in this mode and still needs its buffer tree
-repair_design -case_ports
+repair_design_and_case_ports
 # Threshold voltages stay as synthesis mapped them here. With swaps allowed, the
 # repair moved about 10,000 cells to SLVT and ended with less slack, so SLVT is
 # kept for the repairs behind the clock tree.

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -14,15 +15,28 @@ foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
 
-# slow corner, every threshold voltage
-foreach vt {RVT LVT SLVT} {
-    foreach library [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                         AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
-    }
+# corners, every threshold voltage
+# Placement times the slow corner alone. From the clock tree on, a stage names
+# its corners before it sources this file, and hold is repaired at the fast one.
+# The memories have a typical view only, which serves every corner.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach library [list INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                             AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
+            read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_$library
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+    }
 }
 
 if {$::env(LAYOUT_FROM) eq ""} {
@@ -72,4 +86,26 @@ proc require_supplies {} {
     foreach net {VDD VSS} {
         check_power_grid -net $net
     }
+}
+
+# Port budgets count from the mean clock arrival at the registers, so behind the
+# tree the constraints are read again once the wires are estimated or extracted.
+proc read_constraints_behind_tree {} {
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+}
+
+proc report_timing_summary {} {
+    report_clock_skew -setup
+    report_clock_skew -hold
+    foreach corner $::corners {
+        report_clock_latency -scenes $corner
+        puts "slack at $corner, setup and hold"
+        report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+        report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+    }
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
 }

@@ -2,6 +2,7 @@
 """Holds a placed DEF and the layout settings to the floorplan and scan targets of the specification."""
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -150,6 +151,8 @@ cell_area = macro_area = 0.0
 flops = []
 for name, (master, x, y, orient) in components.items():
     w, h = sizes.get(master, (0.0, 0.0))
+    if master.startswith(("FILLER", "DECAP")):
+        continue
     if classes.get(master, "").startswith("BLOCK"):
         macro_area += w * h
     else:
@@ -331,9 +334,12 @@ for found in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+(?: \+ SYNTHESIZED)? \))*
             loads[net].append((instance, pin))
 
 scan_flops = [name for name in flops if components[name][0].startswith("SDF")]
-plain = [name for name in flops if not components[name][0].startswith(("SDF", "DFFASR"))]
-check(not plain, f"scan: every register but the reset synchronizers is a scan flop ({len(plain)} plain, "
-                 f"{' '.join(plain[:3])})")
+synchronizers = settings.get("synchronizer_flops", "").split()
+kept = [name for name in flops if not components[name][0].startswith("SDF") and
+        any(fnmatch.fnmatchcase(name, pattern) for pattern in synchronizers)]
+plain = [name for name in flops if not components[name][0].startswith(("SDF", "DFFASR")) and name not in kept]
+check(not plain, f"scan: every register but the synchronizers is a scan flop ({len(plain)} plain, "
+                 f"{' '.join(plain[:3])}; {len(kept)} synchronizer flops kept)")
 
 
 def through_buffers(net, steps=0):
