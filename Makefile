@@ -112,8 +112,10 @@ clean:
 # continuous integration
 .PHONY: ci
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	python3 -m pytest -q tests/model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/repair.def --settings flow/settings.tcl
+	python3 scripts/slvt_share.py $(LAYOUT_DIR)/repair.def
