@@ -63,4 +63,4 @@ Hand-off views
 --------------
 
 ``make gds`` writes the routed database, DEF, netlist and GDS into build/layout/. The abstract (LEF), the timing
-models at SS and FF, the SDC and the extracted parasitics are milestone-3 deliverables and are not built yet.
+models at SS and FF, the SDC and the extracted parasitics are not built yet.
