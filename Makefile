@@ -113,7 +113,7 @@ clean:
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def
