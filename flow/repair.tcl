@@ -17,17 +17,21 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {!$bare} continue
+    # The port keeps its own net, so the netlist's port and wire stay one signal,
+    # and the logic behind it moves to a net of its own.
     set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
     set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
-    set outside [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $outside
+    set inside [odb::dbNet_create $block ${name}_core]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $outside
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $outside
+        [$buffer findITerm Y] connect $inside
+    } else {
+        [$buffer findITerm A] connect $inside
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     $buffer setLocation [expr {max([$pin xMin], round($core_margin * $dbu))}] [expr {max([$pin yMin], round($core_margin * $dbu))}]

@@ -2,10 +2,13 @@ include = "signoff/zumaia_hge.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/zumaia_hge.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
