@@ -35,8 +35,37 @@ record below the table where it decided something.
      - not run
      - not run
      - 64,065 cells, 15,944 um2
+   * - layout run 8 (placement)
+     - b33a7da
+     - detailed placement
+     - +0.058
+     - 0
+     - -0.008 (ideal clocks, unrepaired)
+     - 0
+     - not run
+     - 47.0% of the L
+   * - layout run H
+     - a1ed182
+     - routed, ECO, GDS
+     - +0.027 (flow), +0.034 (sign-off)
+     - 0
+     - +0.010 (flow), +0.009 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 18,479 um2 of cells, 48.9% of the L
+   * - signoff-1 (whole run on run H)
+     - a1ed182
+     - whole sign-off, both modes
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF FAIL: structure, equiv, rtl, record
 
 Records
 -------
 
 - ``synthesis-1.rst``: the first full synthesis, the per-unit counts against the plan, and the choice of LANES.
+- ``signoff-1.rst``: the first whole sign-off run, the port-buffer fault it found, and the fix.
+- ``layout-1.rst``: the placement and back-end runs and what each decided.
