@@ -62,6 +62,15 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF FAIL: structure, equiv, rtl, record
+   * - signoff-2 (whole run, layout rebuilt after the fix)
+     - b8014a8
+     - whole sign-off, both modes
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF OPEN: mutants (pending); 12,360 um2 of cells, 48.9% of the L
 
 Records
 -------
@@ -69,3 +78,4 @@ Records
 - ``synthesis-1.rst``: the first full synthesis, the per-unit counts against the plan, and the choice of LANES.
 - ``signoff-1.rst``: the first whole sign-off run, the port-buffer fault it found, and the fix.
 - ``layout-1.rst``: the placement and back-end runs and what each decided.
+- ``signoff-2.rst``: the whole run after the fix, SIGNOFF OPEN with mutants the only open check.

@@ -1,0 +1,15 @@
+name,figure,value
+zumaia_hge,bench_lane_rate,0.4988
+zumaia_hge,cell_area_um2,12360.3
+zumaia_hge,core_area_um2,44239.2
+zumaia_hge,die_area_um2,46084.5
+zumaia_hge,excepted_endpoints,348
+zumaia_hge,exceptions,8
+zumaia_hge,hold_slack_ns,0.009073
+zumaia_hge,max_delays_ns,1
+zumaia_hge,period_ns,1
+zumaia_hge,power_mw,59.0221
+zumaia_hge,setup_slack_ns,0.034151
+zumaia_hge,synth_cells,64865
+zumaia_hge,timed_endpoints,66930
+zumaia_hge,wire_length_um,582904
