@@ -944,8 +944,10 @@ Outline
 The outline is an L, the bounding box W × H less a northeast notch of 0.4 W × 0.45 H, which leaves room for the
 matcher's descriptor buffer. The bounding box has the aspect H / W = 0.82, which gives the east arm room for two
 stacked bank pairs and a strip of logic. All sizes are rounded up to a 0.54 µm grid, and the core keeps a margin of
-2.16 µm inside the die. The outline follows the netlist (section `Area and utilization`_) until RTL freeze, which
-fixes it. The current outline is given below.
+2.16 µm inside the die. The RTL and the outline are frozen as of commit b8014a8, so the die is fixed as the polygon
+(0, 0), (237.06, 0), (237.06, 106.92), (142.02, 106.92), (142.02, 194.40), (0, 194.40) in µm, with the bounding box
+below. After the freeze a change to the RTL needs a reason from a report, a review or a failing test, named in its
+commit, and the flow's settings hold the die at this size.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 # floorplan
-# die_size {W H} freezes the bounding box; empty derives it from the netlist
-set die_size {}
+# the bounding box frozen at RTL freeze; empty derives it from the netlist
+set die_size {237.06 194.40}
 set utilization 0.46
 set aspect_ratio 0.82
 set notch_width_share 0.40
