@@ -25,69 +25,75 @@ Findings on the plan
      - Integer pre-test rejects collinear samples within 40 cycles, a budget of 450 cycles per attempt, a queue of two
        ready hypotheses, and the largest LANES derived from the measured solve schedule (specification, Solver).
      - Bench run ``workload`` prints ``FIGURE lane_rate`` and the solver's cycles per attempt and per rejection.
-       State: see the README.
+       State: lane_rate 0.4988; accepted attempts 437 to 439 cycles, pre-test rejects 22 (solver unit bench).
    * - DR-2
      - A new best is known about 12 cycles after the lanes moved on, so its coefficients are gone or the next hypothesis is
        overwritten.
      - medium
      - Refit source register in the broadcast, the next hypothesis frozen during the refit and restarted at match 0.
-     - Bench run ``refits``, results bit-exact with the model. State: see the README.
+     - Bench run ``refits``, results bit-exact with the model. State: passed.
    * - DR-3
      - With ``result_tready`` only registered, a beat held at tready low is sent twice.
      - high
      - ``result_tready`` drives the load enable of the result flops in the same cycle.
      - Bench monitor on every run (nine beats once each, tlast on the ninth) with tready toggling every cycle; sign-off
-       sdc and slack on ``result_tready``.
+       sdc and slack on ``result_tready``. State: passed.
    * - DR-4
      - Counting refit-pass tests over non-refit cycles reports 0.500 for lanes only 85% busy.
      - medium
      - Only tests of completed scoring passes count, over scoring cycles (Interface, Statistics).
      - Bench run ``workload`` checks STAT_SCORE_TESTS against hypotheses scored times N on a frame with new bests.
+       State: passed (32,768 tests = 16 x 2,048).
    * - DR-5
      - Refit products at the scoring rate need about 14 multipliers a lane; the tree was budgeted at half its size.
      - medium
      - Refit passes at one match per lane every four cycles, the tree recounted at 6,500 cells.
-     - Per-unit cell and flop counts of the first synthesis against the plan (runs/).
+     - Per-unit cell and flop counts of the first synthesis against the plan (runs/synthesis-1.rst). State: the
+       lanes (9,075 cells each) and the tree exceed the plan; total 31% over 49,000, open.
    * - DR-6
      - The kit's SRAM models OR each write into the old word and start at X.
      - high
      - The project's own macro models (replacing writes, X after a cycle with ``ce_in`` low, corruption on an X address),
        ``ce_in`` low in reset.
      - Bench run ``overwrite`` (a second frame writes 0 over 1 in every bit of every bank row) and the schedule written
-       and read back in run ``regs``.
+       and read back in run ``regs``. State: passed.
    * - DR-7
      - ``reg_rst_n`` alone clears the request toggle and makes a phantom access; ``core_rst_n`` alone acknowledges an
        access while the core is in reset.
      - high
      - Each reset synchronized into the other domain, the crossing cleared on both sides while either reset is asserted,
        no acknowledge while the core is in reset.
-     - Bench run ``resets``: each reset alone and both together at minimum length, asserted in each cycle of a transfer.
+     - Bench runs ``resets`` and ``crossing``: each reset alone and both together at minimum length, asserted in
+       each cycle of a transfer. State: passed.
    * - DR-8
      - Gated flops get no edge during reset and stay X; ``match_tready`` high at the first edge after reset lets a beat in.
      - medium
      - Clock gates enabled during reset; ``match_tready``, ``result_tvalid`` and ``reg_ack`` forced low as soon as their
        reset asserts.
-     - Four-state simulation from all-X with resets at minimum length; reset asserted in each phase of a beat.
+     - Four-state reset check (``make xcheck``) from all-X with resets at minimum length; bench run ``resets``
+       asserts reset in each phase of a beat. State: passed.
    * - DR-9
      - N = 3, four collinear or 2,048 identical matches never end estimation; a schedule beyond N draws stale rows.
      - medium
      - Immediate result for N < 4, n clamped to N, a configured draw limit.
-     - Bench runs ``small`` and ``schedule``.
+     - Bench runs ``small`` and ``schedule``. State: passed.
    * - DR-10
      - 820 ps of logic per stage is 20 to 55 ps too generous at SS with RVT scan flops.
      - medium
      - 765 ps of logic per stage, multipliers and FMA stages mapped to LVT.
-     - Slow-corner timing after synthesis and at placement with the Vt mix (runs/).
+     - Slow-corner timing after synthesis and at placement with the Vt mix (runs/layout-1.rst). State: placed WNS
+       +0.058 ns, routed setup slack +0.034 ns, SLVT 0.1%.
    * - DR-11
      - The result flops' output delay fails with a 311 ps tree insertion against 550 ps.
      - none
      - No change: port budgets count from the mean clock arrival at the registers.
-     - Sign-off sdc, clocks and slack on ``result_*`` after clock tree synthesis.
+     - Sign-off sdc, clocks and slack on ``result_*`` after clock tree synthesis. State: passed, port registers
+       within 11 ps of the mean arrival.
    * - DR-12
      - The east arm holds two bank pairs and two lanes in a 29 um strip at 73 to 89% density.
      - medium
      - Bounding box of aspect about 0.82, giving a 38 um strip.
-     - Placement density and the floorplan check in CI.
+     - Placement density and the floorplan check in CI. State: passed; box 237.06 x 194.40 um at aspect 0.82.
 
 Cases from the second review
 ----------------------------
@@ -108,16 +114,22 @@ Cases from the second review
      - Held address, write data and read data have no reset. Each side blocks its toggle detector as soon as either
        reset asserts (the other domain's reset arrives through an asynchronous-assertion synchronizer), and the toggles
        are cleared only behind that block.
-     - Port unit bench and bench run ``resets``: each reset asserted in each cycle of a transfer.
+     - Port unit bench and bench run ``crossing``: each reset asserted in each cycle of a transfer. State: passed.
    * - RC-2
      - On short frames three hypotheses start back to back, and a new best is lost because one refit source register
        serves two hypotheses awaiting their counts.
      - medium
      - A scoring pass starts only when at most one earlier hypothesis awaits its count comparison.
-     - Bench run ``small`` (frames of 5 and 8 matches) bit-exact with the model.
+     - Bench run ``small`` (frames of 5 and 8 matches) bit-exact with the model. State: passed.
    * - RC-3
      - The solver, the hypothesis queue and the lanes wait for each other during a refit, and the block hangs.
      - high
      - A sample is drawn only after a queue slot is reserved for its hypothesis, and a pending refit gets the solver
        before any new attempt.
-     - Bench runs ``workload`` and ``refits`` with their watchdogs.
+     - Bench runs ``workload`` and ``refits`` with their watchdogs. State: passed.
+   * - RC-4
+     - The tree clears its inlier tallies together with the refit sums, so a refit pass started while an earlier pass
+       still awaits its count wipes that count on short frames.
+     - medium
+     - A refit pass waits until every earlier pass has returned its count.
+     - Bench run ``small`` and the core bring-up bench on frames of 4 to 8 matches. State: passed.
