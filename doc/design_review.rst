@@ -127,7 +127,20 @@ Cases from the second review
      - A sample is drawn only after a queue slot is reserved for its hypothesis, and a pending refit gets the solver
        before any new attempt.
      - Bench runs ``workload`` and ``refits`` with their watchdogs. State: passed.
-   * - RC-4
+
+Findings from later work
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - LW-1
      - The tree clears its inlier tallies together with the refit sums, so a refit pass started while an earlier pass
        still awaits its count wipes that count on short frames.
      - medium
