@@ -79,3 +79,4 @@ Records
 - ``signoff-1.rst``: the first whole sign-off run, the port-buffer fault it found, and the fix.
 - ``layout-1.rst``: the placement and back-end runs and what each decided.
 - ``signoff-2.rst``: the whole run after the fix, SIGNOFF OPEN with mutants the only open check.
+- ``ci-checks.rst``: the flow's CI checks seen failing on bad inputs, and the CI run time.

@@ -1,0 +1,32 @@
+ci-checks: the flow's own checks on bad inputs
+==============================================
+
+Each check that the flow makes in CI was run once on a bad input, in a scratch clone of commit 648093d
+with the netlist of the current synthesis, and each stopped make with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What the flow printed
+   * - a constraint that matches nothing
+     - ``set_input_delay 10 -clock core_clk [get_ports no_such_port]`` added to constraints/func.sdc
+     - ``[WARNING STA-0366] port 'no_such_port' not found.``, then the floorplan stage failed on that line
+   * - an unconstrained endpoint
+     - the result stream's output delays removed from constraints/func.sdc
+     - ``Error: place.tcl, 2 untimed endpoints or unclocked registers, see build/layout/unconstrained.rpt``
+   * - an illegal macro
+     - a bank channel of 120 um in flow/settings.tcl, which pushes banks past the core
+     - ``Error: floorplan.tcl, 88 MPL-0034`` (the macro placement refused the location before the flow's own
+       outside-the-core and overlap test was reached; that test itself was not seen failing)
+   * - an unconnected supply
+     - the ground's global connection given a pattern that matches no pin
+     - ``Error: power.tcl, 41 69997 supply pins are unconnected, such as _069186_/VSS ...``
+
+The floorplan check (scripts/check_floorplan.py), the SLVT-share script, the clock-tree script, the scan shift
+simulation and the four-state reset check were each seen failing on a bad input by their authors; the cases are in
+the layout and sign-off records and in tools/checks.mk (``scan-shift-broken``, ``xcheck-broken``). The equivalence
+job gave exit 2 (no answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
+
+A clean clone ran .ci/run in 481 s on this machine (CI=true, 8 threads), and passed.
