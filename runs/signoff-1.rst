@@ -27,7 +27,7 @@ which read the database, saw the buffers correctly and passed.
 
 Fix (commit of "Port buffers keep the port's own net"). The port keeps its net, the pins of the logic move to a new
 net, and the buffer joins the two. The written netlist then drives ``match_tready`` from
-``match_tready_port_buffer`` alone. The layout was rebuilt from the netlist into a copy (build/lead/layout2), with
+``match_tready_port_buffer`` alone. The layout was rebuilt from the netlist into a second layout folder, with
 setup +0.027 ns and hold +0.010 ns by the flow's own report, and the whole run repeated there as signoff-2.
 
 The record check had nothing to compare against, since runs/signoff.csv did not exist; the next whole run is made

@@ -1,7 +1,7 @@
 signoff-2: whole sign-off run after the port-buffer fix
 =======================================================
 
-The layout was rebuilt from the netlist with the port buffers of commit b8014a8 into build/lead/layout2 and the
+The layout was rebuilt from the netlist with the port buffers of commit b8014a8 into a second layout folder and the
 whole sign-off run repeated there in both modes at SS, TT and FF, with ``--record`` (RTL and flow of commit
 b8014a8). The verdict was SIGNOFF OPEN: 27 checks passed, and the one that failed, mutants, is listed in
 signoff/pending. The macro is therefore not signed off.
