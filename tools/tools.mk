@@ -42,3 +42,40 @@ $(eval $(call layout_stage,eco,route))
 $(eval $(call layout_stage,final,eco))
 $(LAYOUT_DIR)/stitch.def $(LAYOUT_DIR)/final.def: flow/chains.tcl
 include tools/equivalence.mk
+
+# hand-off views of the routed block
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEWS_TIMEOUT ?= 1800
+VIEW_CORNERS := SS FF
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .sdc .spef .v .gds $(foreach tag,$(VIEW_CORNERS),_$(tag).lib))
+
+.PHONY: views
+views: $(VIEWS)
+
+views_run = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	timeout $(VIEWS_TIMEOUT) $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).spef &: $(LAYOUT_DIR)/final.def flow/views.tcl \
+	  $(FUNC_SDC) constraints/crossings.sdc
+	mkdir -p $(VIEWS_DIR)
+	$(call views_run,abstract)
+	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing' $(VIEWS_DIR)/abstract.log
+
+# The input driving cells would be counted into every arc of the models.
+$(VIEWS_DIR)/timing_model.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/timing_model.sdc flow/views.tcl constraints/crossings.sdc
+	$(call views_run,$*)
+	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing' $(VIEWS_DIR)/$*.log
+
+$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.v $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
