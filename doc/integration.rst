@@ -62,5 +62,7 @@ at 10 ns.
 Hand-off views
 --------------
 
-``make gds`` writes the routed database, DEF, netlist and GDS into build/layout/. The abstract (LEF), the timing
-models at SS and FF, the SDC and the extracted parasitics are not built yet.
+``make gds`` writes the routed database, DEF, netlist and GDS into build/layout/, and ``make views`` the abstract
+LEF, Liberty models at SS and FF, the SDC as read and the extracted SPEF into build/views/. The Liberty models
+leave out the exceptions on the reset inputs, so a parent should keep the specification's bound on those inputs
+itself.
