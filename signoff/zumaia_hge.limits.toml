@@ -83,3 +83,7 @@ macro_mw = { fakeram_256x64 = 1.5, fakeram7_256x32 = 0.5 }
 [[goal]]
 figure = "bench_lane_rate"
 min = 0.475
+
+[[goal]]
+figure = "die_area_um2"
+max = 46085
