@@ -78,3 +78,46 @@ xcheck-broken:
 	sed '0,/out_valid *<= *1.b0;/{//d}' rtl/ctrl/hge_result.sv > $(XCHECK_DIR)-broken/hge_result.sv
 	! cmp -s rtl/ctrl/hge_result.sv $(XCHECK_DIR)-broken/hge_result.sv
 	$(call xcheck_run,$(patsubst rtl/ctrl/hge_result.sv,$(XCHECK_DIR)-broken/hge_result.sv,$(RTL_FILES)),$(XCHECK_DIR)-broken)
+
+# hand-off views against the routed layout and flat timing
+VIEWQA_DIR ?= $(BUILD)/viewqa
+VIEWQA_THREADS ?= 4
+VIEWQA_TIMEOUT ?= 1800
+
+.PHONY: check-views
+
+# Flat timing of the routed netlist is redone only when one of its inputs
+# changes content, so that a fault in a model or the abstract alone is checked
+# in seconds. A corner whose run fails leaves no table, which the check fails.
+define view_timing
+	sha256sum $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  scripts/view_timing.tcl > $(VIEWQA_DIR)/flat_$(1).inputs.new 2> /dev/null; \
+	if cmp -s $(VIEWQA_DIR)/flat_$(1).inputs.new $(VIEWQA_DIR)/flat_$(1).inputs && test -s $(VIEWQA_DIR)/flat_$(1).tsv; then \
+	  echo "check-views: flat timing at $(1) is up to date"; \
+	else \
+	  rm -f $(VIEWQA_DIR)/flat_$(1).tsv $(VIEWQA_DIR)/flat_$(1).inputs; \
+	  VIEW_CORNER=$(1) VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(1).spef \
+	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEW_TIMING=$(VIEWQA_DIR)/flat_$(1).tsv \
+	  timeout $(VIEWQA_TIMEOUT) $(LAYOUT_TOOL) -threads $(VIEWQA_THREADS) -exit scripts/view_timing.tcl \
+	    > $(VIEWQA_DIR)/flat_$(1).log 2>&1 || { tail -20 $(VIEWQA_DIR)/flat_$(1).log; rm -f $(VIEWQA_DIR)/flat_$(1).tsv; }; \
+	  if grep -qE 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing' $(VIEWQA_DIR)/flat_$(1).log; then \
+	    grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing' $(VIEWQA_DIR)/flat_$(1).log | head -5; \
+	    rm -f $(VIEWQA_DIR)/flat_$(1).tsv; \
+	  fi; \
+	  test -s $(VIEWQA_DIR)/flat_$(1).tsv && mv $(VIEWQA_DIR)/flat_$(1).inputs.new $(VIEWQA_DIR)/flat_$(1).inputs; \
+	fi;
+endef
+
+# The views are taken as they stand, so that a damaged copy is checked and not
+# rebuilt; make views writes them. The constraints of each mode are read back on
+# the netlist, and the script holds their logs too.
+check-views:
+	mkdir -p $(VIEWQA_DIR)
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner))) \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc timeout $(VIEWQA_TIMEOUT) \
+	  $(LAYOUT_TOOL) -threads $(VIEWQA_THREADS) -exit scripts/view_sdc.tcl > $(VIEWQA_DIR)/sdc_$$mode.log 2>&1; \
+	done; \
+	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def \
+	  --flat $(VIEWQA_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEWQA_DIR)/check_views.log; \
+	status=$$?; grep -v '^ok' $(VIEWQA_DIR)/check_views.log; exit $$status
