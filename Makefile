@@ -98,6 +98,8 @@ slvt-share: $(LAYOUT_DIR)/final.def
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: gds
 	status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) check-views || status=1; \
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl || status=1; \
 	$(MAKE) clock-trees || status=1; \
 	$(MAKE) slvt-share || status=1; \

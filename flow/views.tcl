@@ -13,8 +13,8 @@ foreach macro $::env(MACROS) {
 
 # one corner a session
 # With two corners loaded, the timing model of each gets the slow clock to
-# output times. The geometry views take the slow corner.
-set tag [expr {$step eq "abstract" ? "SS" : $step}]
+# output times. The geometry and constraint views take the slow corner.
+set tag [expr {$step in {SS FF} ? $step : "SS"}]
 foreach vt {RVT LVT SLVT} {
     foreach library [list INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                          AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
@@ -28,21 +28,40 @@ foreach macro $::env(MACROS) {
 read_db $::env(LAYOUT_DIR)/final.odb
 set clock_tree_built 1
 
-# abstract, constraints and parasitics
+# abstract and netlist
+# Taps, fillers and decaps carry no logic and are left out of the netlist.
 if {$step eq "abstract"} {
-    read_sdc constraints/func.sdc
-    write_sdc -no_timestamp $views/$design.sdc
     write_abstract_lef $views/$design.lef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/$design.spef
+    set physical {}
+    foreach vt {R L SL} {
+        foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend physical ${cell}_ASAP7_75t_$vt
+        }
+    }
+    write_verilog -remove_cells $physical $views/$design.v
     exit
 }
 
-# timing model
+# constraints of a mode
+# The mode's port delays follow the mean clock arrival at the port registers,
+# which is found on the routed wires at the slow corner.
+if {$step in {func shift}} {
+    read_spef $views/${design}_SS.spef
+    read_sdc constraints/$step.sdc
+    write_sdc $views/${design}_$step.sdc
+    exit
+}
+
+# parasitics and timing model
+# The kit has one set of extraction rules, so both corners get the same wire
+# values, and each model is timed on the file that is handed over.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$tag.spef
+read_spef $views/${design}_$tag.spef
+
 # The model is timed without the input driving cells, which write_timing_model
 # would count into every arc from an input port.
 read_sdc $views/timing_model.sdc
-read_spef $views/$design.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${design}_$tag $views/${design}_$tag.lib

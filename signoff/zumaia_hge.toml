@@ -56,3 +56,141 @@ reason = "address and write data held stable from the request toggle until the c
 scheme = "qualified"
 from = ["u_regport_core.complete_rdata"]
 reason = "read data held stable from the completion toggle until the next request; captured in reg_clk only after the synchronized toggle is seen"
+
+[[rebuilt]]
+committed = "views/zumaia_hge.lef"
+built = "build/views/zumaia_hge.lef"
+
+[[rebuilt]]
+committed = "views/zumaia_hge_*.lib"
+built = "build/views/zumaia_hge_*.lib"
+
+[[rebuilt]]
+committed = "views/zumaia_hge_*.sdc"
+built = "build/views/zumaia_hge_*.sdc"
+
+[[fault]]
+name = "view_lef_size"
+build = '''sed -i -E 's/^(  SIZE [0-9.]+ BY )[0-9.]+ ;/\1180 ;/' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "FAIL  lef size"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_notch_open"
+build = '''sed -i '/^  OBS$/,/^  END$/{/^    LAYER M9 ;$/,/^    LAYER /{/^ *RECT /d}}' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "FAIL  lef outline: obstructions on M9 cover the notch"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_pin_renamed"
+build = '''sed -i -e 's/^  PIN reg_we$/  PIN reg_write/' -e 's/^  END reg_we$/  END reg_write/' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "missing reg_we"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_pin_direction"
+build = '''sed -i '/^  PIN reg_we$/,/^  END reg_we$/s/DIRECTION INPUT ;/DIRECTION OUTPUT ;/' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "reg_we is OUTPUT, not INPUT"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_pin_layer"
+build = '''sed -i '/^  PIN core_rst_n$/,/^  END core_rst_n$/s/LAYER M5 ;/LAYER M6 ;/' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "core_rst_n on M6, not M5"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_pin_moved"
+build = '''perl -0pi -e 's/(  PIN core_rst_n\n(?:.*\n)*?\s+RECT\s+)([0-9.]+)/$1 . ($2 + 1)/e' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "core_rst_n at"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_pin_direction"
+build = '''sed -i '/^    pin("reg_ack") {$/,/direction/s/direction : output;/direction : input;/' build/views/zumaia_hge_FF.lib'''
+command = "make check-views"
+says = "FAIL  liberty FF: pins and directions equal the LEF's"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_conditions"
+build = '''sed -i 's/^  nom_temperature : .*/  nom_temperature : 25.0;/' build/views/zumaia_hge_FF.lib'''
+command = "make check-views"
+says = "FAIL  liberty FF: conditions"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_arc_value"
+build = '''perl -0pi -e 's/(pin\("match_tvalid"\) \{.*?values\()([^)]*)/my ($head, $body) = ($1, $2); $head . ($body =~ s{-?[0-9.]+}{$& + 20}ger)/se' build/views/zumaia_hge_SS.lib'''
+command = "make check-views"
+says = "FAIL  arcs SS: 302 hold within 5 ps of flat timing"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_arc_missing"
+build = '''perl -0pi -e 's/(pin\("reg_req"\) \{.*?)\n      timing\(\) \{\n        related_pin : "reg_clk";\n        timing_type : setup_rising;.*?\n      \}\n/$1\n/s' build/views/zumaia_hge_SS.lib'''
+command = "make check-views"
+says = "FAIL  arcs SS: every path of flat timing has its arc in the model"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_unreadable"
+build = '''sed -i '3i\  this line is no liberty' build/views/zumaia_hge_FF.lib'''
+command = "make check-views"
+says = "zumaia_hge_FF.lib line 3 can't be read"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_spef_missing"
+build = "rm build/views/zumaia_hge_FF.spef"
+command = "make check-views"
+says = "FAIL  files: build/views/zumaia_hge_FF.spef is there and not empty"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_checksum"
+build = '''sed -i 's/^zumaia_hge.gds [0-9]*/zumaia_hge.gds 1/' build/views/checksums.txt'''
+command = "make check-views"
+says = "FAIL  checksums: zumaia_hge.gds"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_sdc_reset_bound"
+build = '''perl -0pi -e 's/set_max_delay -ignore_clock_latency\\\n\s*-from \[list \[get_ports \{core_rst_n\}\].*?\n.*?\n//' build/views/zumaia_hge_func.sdc'''
+command = "make check-views"
+says = "FAIL  sdc func: the bound on core_rst_n reg_rst_n"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_sdc_unreadable"
+build = '''sed -i '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_core.nothing\/CLK}]/' build/views/zumaia_hge_shift.sdc'''
+command = "make check-views"
+says = "FAIL  sdc shift: every command reads back on the netlist"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "floorplan_pin_side"
+build = '''sed -i '/^    - result_tvalid + NET/,/FIXED/s/+ FIXED ( [0-9]* [0-9]* )/+ FIXED ( 42 97200 )/' build/layout/final.def'''
+command = "python3 scripts/check_floorplan.py --def build/layout/final.def --settings flow/settings.tcl"
+says = "FAIL  pins:"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "slvt_share"
+build = '''sed -i '/^COMPONENTS /,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/layout/final.def'''
+command = "python3 scripts/slvt_share.py build/layout/final.def"
+says = "FAIL  SLVT"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "scan_chain_length"
+build = '''f=build/layout/final.v; a=$(grep -n -F '.Y(scan_out[7]));' $f | cut -d: -f1); b=$(grep -n -F '.Y(scan_out[8]));' $f | cut -d: -f1); t7=$(sed -n "$((a-1))s/.*(\.A(\([^)]*\)),$/\1/p" $f); t8=$(sed -n "$((b-1))s/.*(\.A(\([^)]*\)),$/\1/p" $f); test -n "$t7" && test -n "$t8" && sed -i -e "s/(\.A(scan_in\[8\]),$/(.A($t7),/" -e "$((a-1))s/(\.A($t7),$/(.A($t8),/" -e "$((b-1))s/(\.A($t8),$/(.A(scan_in[8]),/" $f'''
+command = "make scan-shift"
+says = "more than 500"
+needs = ["build/layout/final.v"]
