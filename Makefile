@@ -42,7 +42,7 @@ layout: repair
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(LAYOUT_DIR)/$(stage).def))
 
-picture: doc/layout_placed.png doc/layout_routed.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/floorplan_units.png
 
 doc/layout_placed.png: $(LAYOUT_DIR)/repair.def flow/picture.tcl
 	mkdir -p $(LAYOUT_DIR)/picture
@@ -57,6 +57,17 @@ doc/layout_routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture/routed.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture/routed.log; exit 1; }
 	cp $(LAYOUT_DIR)/picture/routed.png $@
+
+# standard cells colored by unit; the map step also writes the unit places and the corner paths
+UNITPIC_DIR := $(BUILD)/unitpic
+
+doc/floorplan_units.png: $(LAYOUT_DIR)/final.def scripts/unit_map.py scripts/unit_picture.py
+	mkdir -p $(UNITPIC_DIR)
+	UNITPIC_DEF=$< UNITPIC_DIR=$(UNITPIC_DIR) timeout 600 openroad -python -no_init -threads 1 scripts/unit_map.py \
+	  > $(UNITPIC_DIR)/map.log 2>&1 || { tail -20 $(UNITPIC_DIR)/map.log; exit 1; }
+	python3 scripts/unit_picture.py $(UNITPIC_DIR) $(UNITPIC_DIR)/floorplan_units.png
+	cat $(UNITPIC_DIR)/units.rpt $(UNITPIC_DIR)/paths.rpt
+	cp $(UNITPIC_DIR)/floorplan_units.png $@
 
 check-floorplan: $(LAYOUT_DIR)/repair.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
