@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the statement of work and the
-plan alone. Each finding below carries the failing case they showed, its severity, the fix taken into the plan and the
+The findings below were raised against the plan before design work, from the statement of work and the plan alone.
+Each finding carries the failing case that shows it, its severity, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column gives the result of the last run of that test or
 run, and the run is named in the README's table of results.
 

@@ -30,7 +30,7 @@ register that the chains will carry.
 
 Both exceed the planned 50,300 cells at LANES = 4. Flat synthesis leaves no module names on the combinational cells,
 so the counts by unit below come from each unit synthesized alone with the same libraries and period (registers
-kept), run by the engineer of that unit, and are estimates of their share of the whole.
+kept), one synthesis run for each unit, and are estimates of their share of the whole.
 
 .. list-table::
    :header-rows: 1
