@@ -1,68 +1,826 @@
 Integration notes
 =================
 
-Zumaia-HGE is delivered as one flat hard macro for ASAP7. This note gives what chip integration needs beyond the
-ports and registers, which doc/interface.rst specifies.
+Zumaia-HGE is delivered as one flat hard macro for ASAP7. It is an L-shaped block of 237.06 × 194.40 µm with nine
+SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz), one active-low reset for
+each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
+handshakes, which the Interface document specifies. Measured figures come from the routed layout of run signoff-2
+(RTL and flow of commit b8014a8), unless the text says otherwise.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The die is an L, a bounding box of 237.06 x 194.40 um less a northeast notch from (142.02, 106.92) to the
-northeast corner, left for the matcher's descriptor buffer. The polygon, in um from the lower left corner, is
-(0, 0), (237.06, 0), (237.06, 106.92), (142.02, 106.92), (142.02, 194.40), (0, 194.40).
+The die is the bounding box less a notch at the northeast corner, which is left for the matcher's descriptor buffer.
+The vertices below are in µm from the lower left corner of the macro in orientation N, in which the notch is at the
+northeast corner. The pin map is given for the same orientation.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 20 20 44
 
-   * - Interface
+   * - Vertex
+     - x (µm)
+     - y (µm)
+     - Corner
+   * - 1
+     - 0
+     - 0
+     - southwest
+   * - 2
+     - 237.06
+     - 0
+     - southeast
+   * - 3
+     - 237.06
+     - 106.92
+     - east arm, northeast
+   * - 4
+     - 142.02
+     - 106.92
+     - inner corner of the notch
+   * - 5
+     - 142.02
+     - 194.40
+     - north arm, northeast
+   * - 6
+     - 0
+     - 194.40
+     - northwest
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - bounding box
+     - 237.06 × 194.40 µm (46,084 µm\ :sup:`2`)
+   * - notch
+     - 95.04 × 87.48 µm, from the inner corner (142.02, 106.92) to the northeast corner (237.06, 194.40)
+   * - area of the L
+     - 37,770 µm\ :sup:`2`
+   * - core margin
+     - 2.16 µm inside every edge, notch edges included
+
+The macro has no cell, wire or pin in the notch. The two notch edges are the north arm's east face (x = 142.02 µm,
+y from 106.92 to 194.40 µm) and the east arm's north face (y = 106.92 µm, x from 142.02 to 237.06 µm). The match
+stream pins lie on them near the inner corner, so the descriptor buffer and the matcher's stream registers should be
+placed against these faces. The M9 supply straps over the east arm end at y = 105.92 µm, 1 µm below the notch.
+
+Signals inside the macro are routed on M2 to M7, and M8 and M9 carry its supply mesh over the whole L, so the parent
+should route no signal over the macro. The parent reaches the macro's supplies on M9 (section `Power`_).
+
+Pins
+----
+
+The match stream pins are on the two notch edges. The result stream, the register port, the clocks and the resets
+are on the south edge, and the scan ports are on the west edge in the north arm.
+Every signal pin is a rectangle of 0.024 × 0.084 µm, on M5 on horizontal edges and on M4 on vertical edges, with its
+long side across the edge. Pins on the south and west edges touch the die edge. Pins on the notch edges stand back
+0.096 µm from it, the router's spacing to wide metal on M4 and M5, because the router takes the notch for a wide
+obstruction. A wire from the matcher must therefore reach 0.096 µm into the macro's outline to land on them.
+
+The tables are generated from the routed DEF by ``python3 scripts/pin_map.py build/layout/final.def`` and copied
+here unchanged. An offset is the position of the pin's centre along its edge, in µm from the die origin: x on the
+south edge and on the east arm's north face, y on the west edge and on the north arm's east face. A bus row names the
+bit at the first offset first, so ``match_tdata[0:31]`` has bit 0 at 111.084 µm and bit 31 at 122.988 µm. The scan
+inputs and outputs alternate along the west edge (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on), which
+gives each bus a pitch of twice the pin pitch.
+
+.. list-table:: Match stream
+   :header-rows: 1
+
+   * - Pins
+     - Dir
      - Edge
-   * - match stream
-     - the two notch edges, near the inner corner, so that the matcher abuts
-   * - result stream, register port, clocks and resets
-     - south edge
-   * - scan
-     - west edge
+     - Layer
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - ``match_tdata[0:31]``
+     - input
+     - notch, north arm's east face
+     - M4
+     - 111.084
+     - 122.988
+     - 0.384
+   * - ``match_tvalid``
+     - input
+     - notch, north arm's east face
+     - M4
+     - 123.372
+     -
+     -
+   * - ``match_tdata[32:63]``
+     - input
+     - notch, east arm's north face
+     - M5
+     - 146.172
+     - 158.076
+     - 0.384
+   * - ``match_tlast``
+     - input
+     - notch, east arm's north face
+     - M5
+     - 158.460
+     -
+     -
+   * - ``match_tready``
+     - output
+     - notch, east arm's north face
+     - M5
+     - 158.844
+     -
+     -
 
-Signal pins lie on M4 and M5, stood back 0.096 um from the notch edges. Signals inside the macro use M2 to M7,
-so the parent may route over it on M8 and M9 only where it joins the supply mesh.
+.. list-table:: Result stream
+   :header-rows: 1
 
-Power
------
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - ``result_tdata[0:31]``
+     - output
+     - south
+     - M5
+     - 39.564
+     - 51.468
+     - 0.384
+   * - ``result_tvalid``
+     - output
+     - south
+     - M5
+     - 51.852
+     -
+     -
+   * - ``result_tlast``
+     - output
+     - south
+     - M5
+     - 52.236
+     -
+     -
+   * - ``result_tready``
+     - input
+     - south
+     - M5
+     - 52.620
+     -
+     -
 
-The macro has one supply, VDD, and one ground, VSS, at the kit's 0.7 V nominal (0.63 V at the slow corner). The
-grid has M1 and M2 rails, M5 and M6 straps over the core and the SRAMs (the SRAMs' M4 supply stripes join the M5
-straps), sparse M7 straps that join M6 to M8, and an M8 and M9 mesh. The block pins are the M9 straps, 1.6 um wide at
-a 21.6 um pitch, VDD and VSS alternating.
+.. list-table:: Clocks and resets
+   :header-rows: 1
 
-Feed assumption. The SoC's grid joins every M9 strap of the macro along its whole length, as a continuous top
-mesh over the macro would. The sign-off IR-drop check uses exactly this feed (every block pin on its highest layer)
-with 1.5 mW for each match-bank SRAM and 0.5 mW for the schedule SRAM added to the workload's power. A feed at
-discrete bumps or at the macro's edge alone drops more, and such a parent must check the drop again with its own
-feed points. The static drop limit is 3% of the supply for the macro alone, so a parent whose own grid drops in
-series must share the budget with it.
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - ``core_clk``
+     - input
+     - south
+     - M5
+     - 61.020
+     -
+     -
+   * - ``core_rst_n``
+     - input
+     - south
+     - M5
+     - 61.404
+     -
+     -
+   * - ``reg_clk``
+     - input
+     - south
+     - M5
+     - 68.988
+     -
+     -
+   * - ``reg_rst_n``
+     - input
+     - south
+     - M5
+     - 69.372
+     -
+     -
 
-Clocks and resets
------------------
+.. list-table:: Register port
+   :header-rows: 1
 
-``core_clk`` (1.0 GHz) and ``reg_clk`` (250 MHz) are asynchronous, and both trees are built inside the macro from
-their south-edge pins, so the parent delivers each clock to its pin only. Insertion delay at the slow corner is
-about 0.29 ns for ``core_clk`` and 0.12 ns for ``reg_clk``; the port budgets count from the mean arrival at the
-port registers, so the parent's budgets at the pins are those of the specification. Each reset is asserted
-asynchronously and must stay low for at least 20 ns with both clocks running.
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - ``reg_req``
+     - input
+     - south
+     - M5
+     - 69.756
+     -
+     -
+   * - ``reg_we``
+     - input
+     - south
+     - M5
+     - 70.140
+     -
+     -
+   * - ``reg_addr[0:9]``
+     - input
+     - south
+     - M5
+     - 70.524
+     - 73.980
+     - 0.384
+   * - ``reg_wdata[0:31]``
+     - input
+     - south
+     - M5
+     - 74.364
+     - 86.268
+     - 0.384
+   * - ``reg_ack``
+     - output
+     - south
+     - M5
+     - 86.652
+     -
+     -
+   * - ``reg_rdata[0:31]``
+     - output
+     - south
+     - M5
+     - 87.036
+     - 98.940
+     - 0.384
+
+.. list-table:: Scan
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - First (µm)
+     - Last (µm)
+     - Pitch (µm)
+   * - ``scan_en``
+     - input
+     - west
+     - M4
+     - 110.940
+     -
+     -
+   * - ``scan_in[0:39]``
+     - input
+     - west
+     - M4
+     - 111.324
+     - 141.276
+     - 0.768
+   * - ``scan_out[0:39]``
+     - output
+     - west
+     - M4
+     - 111.708
+     - 141.660
+     - 0.768
+
+.. list-table:: Supply
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (µm)
+     - First x (µm)
+     - Last x (µm)
+     - Pitch (µm)
+     - y (µm)
+   * - ``VDD``
+     - M9
+     - 7
+     - 1.600
+     - 9.360
+     - 138.960
+     - 21.600
+     - 2.151 to 192.249
+   * - ``VDD``
+     - M9
+     - 4
+     - 1.600
+     - 160.560
+     - 225.360
+     - 21.600
+     - 2.151 to 105.920
+   * - ``VSS``
+     - M9
+     - 7
+     - 1.600
+     - 6.160
+     - 135.760
+     - 21.600
+     - 2.151 to 192.249
+   * - ``VSS``
+     - M9
+     - 4
+     - 1.600
+     - 157.360
+     - 222.160
+     - 21.600
+     - 2.151 to 105.920
+
+Port timing
+-----------
+
+Every data input is captured by a flop next to its pin, and every output is driven by a flop (``match_tready``,
+``result_tvalid`` and ``reg_ack`` through the one gate that forces them low in reset), so no path runs from an input
+to an output. The port budgets below are the external delays of the constraints, each counted from the mean arrival
+of the port's clock at the macro's registers (section `Clocks`_).
+Minimum delays are 0 on every port. The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
+output with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Mode func
+     - Mode shift
+   * - ``match_tdata``, ``match_tvalid``, ``match_tlast`` in, ``match_tready`` out
+     - ``core_clk``
+     - 350 ps
+     - 2.5 ns
+   * - ``result_tready`` in, ``result_tdata``, ``result_tvalid``, ``result_tlast`` out
+     - ``core_clk``
+     - 550 ps
+     - 2.5 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 1.6 ns
+     - 2.5 ns
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - ``core_clk``
+     - 250 ps
+     - 2.5 ns
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - ``reg_clk``
+     - 1.0 ns
+     - 2.5 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - 250 ps, not timed
+     - 2.5 ns, not timed
+   * - ``core_rst_n``, ``reg_rst_n``
+     -
+     - at most 1 ns inside the macro, hold not checked
+     - the same
+
+``result_tready`` is the one input that is not captured at the boundary, because it enables the result output flops in
+the same cycle. The part of the cycle left after its 550 ps budget covers that fan-out. The budgets were met in both
+modes in run signoff-2, with the port registers within 11 ps of the mean clock arrival. ``scan_en`` has a budget in
+both constraint sets, but each mode holds it constant, so no path from it is timed (section `Scan`_). The reset inputs
+have no budget against a clock (section `Resets`_).
+
+Clocks
+------
+
+Both clock trees are built inside the macro from their pins on the south edge, ``core_clk`` at x = 61.020 µm below
+the hub and ``reg_clk`` at x = 68.988 µm next to the register port. The parent delivers each clock to its pin only.
+The two clocks are asynchronous, and every path between them is a listed synchronizer or a qualified bus bounded to
+one ``core_clk`` period. The SRAM clock pins are leaves of the ``core_clk`` tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Clock
+     - Period, mode func
+     - Period, mode shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``reg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps
+     - 8 ps
+
+The insertion delays below run from the clock port to the clock pins of the registers, midway between the early and
+the late arrival, with the parasitics extracted from the routed layout. They were read with the clock-tree script
+(``scripts/clock_tree.tcl``, which ``make clock-trees`` runs) on the routed DEF, and agree with the figures of run
+signoff-2. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C. The script drives each clock port with the
+boundary constraints' BUFx4 cell, which adds about 25 ps at SS. From the pin itself with a 40 ps edge, as in the
+timing models, the tree arcs of the models give ``core_clk`` 232.5 to 285.0 ps (mean 262 ps) at SS and 135.4 to
+164.7 ps (mean 150 ps) at FF, and ``reg_clk`` 85.9 to 94.2 ps (mean 90 ps) at SS and 53.2 to 57.8 ps (mean 55 ps)
+at FF. A parent's clock-tree builder should take these pin figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 14 14 14 12 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least (ps)
+     - Mean (ps)
+     - Most (ps)
+     - Skew (ps)
+     - SRAM clock pins (ps)
+   * - ``core_clk``
+     - SS
+     - 16,134
+     - 267.5
+     - 286.8
+     - 298.5
+     - 31.0
+     - 281.5 to 297.5
+   * - ``core_clk``
+     - TT
+     - 16,134
+     - 186.3
+     - 197.3
+     - 205.4
+     - 19.1
+     - 197.6 to 205.4
+   * - ``core_clk``
+     - FF
+     - 16,134
+     - 137.9
+     - 146.9
+     - 155.0
+     - 17.1
+     - 149.8 to 155.0
+   * - ``reg_clk``
+     - SS
+     - 129
+     - 109.8
+     - 111.3
+     - 111.9
+     - 2.1
+     -
+   * - ``reg_clk``
+     - TT
+     - 129
+     - 75.3
+     - 76.1
+     - 76.5
+     - 1.2
+     -
+   * - ``reg_clk``
+     - FF
+     - 129
+     - 55.6
+     - 55.9
+     - 56.4
+     - 0.8
+     -
+
+The Liberty timing models are written from the routed database with the clocks propagated through these trees. Each
+arc is therefore taken from the macro's clock pin, and the insertion delay is already in it. Clock-to-output times
+include the delay of the tree, and setup and hold at an input are shifted by it, so that setup is smaller and hold
+larger than at the port registers themselves. In the SS model, for example, ``match_tdata[0]`` has a setup time of
+about -84 ps and a hold time of about 157 ps against ``core_clk``. The parent must not add the insertion delay again
+as a clock latency on the macro. A parent that balances its own registers against the macro's should give its
+clock-tree builder the macro's clock pin as a sink with the mean insertion delay of the table, not as a register
+clock pin of zero delay, so that the matcher's and the warp engine's registers are clocked with the macro's port
+registers and the port budgets hold as stated.
+
+Resets
+------
+
+``core_rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low.
+
+Assertion. Each reset may be asserted at any time, asynchronously to both clocks. ``match_tready`` and
+``result_tvalid`` go low as soon as ``core_rst_n`` is low, and ``reg_ack`` as soon as ``reg_rst_n`` is low, through
+one gate each. No port accepts a transfer while the logic behind it is in reset.
+
+Minimum length. Each reset must stay low for at least 20 ns with both clocks running, which is 20 ``core_clk`` and
+5 ``reg_clk`` cycles. Every flop other than the synchronizers has a synchronous reset, because the ASAP7 scan flop has
+no asynchronous reset, so the reset must be held while the clocks run. The length follows from the register port
+crossing, whose toggle flops are each cleared only at an edge of their own clock. The specification, section Minimum
+reset length, derives it.
+
+Release. Each reset is released through a two-flop synchronizer in its own domain, and is also synchronized into the
+other domain, where it asserts at once and releases two edges of that domain's clock after the reset pin rises. The
+two resets may be released in either order or together. An access may be requested in the first ``reg_clk`` cycle
+after either release. ID_STATUS is answered at once, and any other access waits in the block until both resets have
+ended in both domains. ID_STATUS.CORE_READY reads 0 from the assertion of ``core_rst_n`` until two ``reg_clk`` edges
+after its release, so software can poll it to learn that the core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - In its own domain
+     - In the other domain
+   * - ``core_rst_n`` alone
+     - All core state returns to its reset value, except the schedule SRAM, which no reset initializes. The frame
+       being loaded, the estimation and any result not yet sent are lost, and no result beat is presented again.
+     - The ``reg_clk`` side of the crossing is cleared. ID_STATUS is still answered, with CORE_READY 0. An access to
+       any other address that is pending at the assertion is not acknowledged, and is performed anew if ``reg_req``
+       is still high after the reset ends. An access already acknowledged keeps ``reg_ack`` high until ``reg_req``
+       falls.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` is low, and a pending access is not acknowledged. It is performed anew if ``reg_req`` is still
+       high after the reset ends.
+     - The ``core_clk`` side of the crossing is cleared. The core keeps its configuration, its frame, its estimation
+       and its result. An access that had already reached the core is completed there, so a write can take effect
+       without an acknowledge.
+   * - both
+     - Both of the above.
+     - Both of the above.
+
+Because the crossing is cleared on both sides while either reset is low, a reset of one domain alone causes no
+access that the host did not request and no acknowledge that the core did not give. A write that is performed anew
+writes the same value to the same address a second time. The Interface document, section Resets, gives the full
+rules.
+
+Inside the macro each reset input is bounded by a maximum delay of 1.0 ns from its pin to its synchronizers, clock
+latency ignored, with its hold check cut, since the release passes two synchronizer stages. The SDC of both modes
+keeps this bound for flat timing. The timing models give each reset pin only a setup arc against ``core_clk`` and one
+against ``reg_clk``, which is the recovery check at which the synchronizers see the release, with the macro's clock
+tree counted in. They carry no removal arc, because the macro cuts hold on its resets, and they leave out the 1.0 ns
+bound, because a timing model can't carry a path delay. Inside the macro the worst reset path uses 108 ps of the
+bound at SS (``reg_rst_n``; 97 ps for ``core_rst_n``) and 55 ps at FF, at 40 ps of slew at the pin.
+
+The parent must treat both pins as asynchronous to both clocks. It disables the models' reset checks and bounds the
+path from its reset source to the pins with the 890 ps that the macro leaves, for an instance ``u_hge``::
+
+    foreach reset {core_rst_n reg_rst_n} {
+        foreach clock {core_clk reg_clk} {
+            set_disable_timing -from $clock -to $reset [get_cells u_hge]
+        }
+    }
+    set_max_delay 890 -ignore_clock_latency -to [get_pins {u_hge/core_rst_n u_hge/reg_rst_n}]
+
+These lines are given here rather than in the views' SDC, because they name the parent's instance and reset source,
+which no view of the block can. They were read by the layout tool on a small test parent, and not run in any sign-off.
 
 Scan
 ----
 
-``scan_en`` selects shift in every scan flop and the test enable of every clock gate. There are 40 chains from
-``scan_in[i]`` to ``scan_out[i]``: chains 0 to 38 hold ``core_clk`` flops and chain 39 the ``reg_clk`` flops. The
-scan flops have only an inverted output, so a chain returns its pattern inverted when it holds an odd number of
-flops; build/layout/chains.tsv, written by the flow, gives each chain's length and parity. Shift runs both clocks
-at 10 ns.
+Every flop except the two stages of each synchronizer is a scan flop, and the scan ports are separate from the
+function ports. There are 40 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one
+clock only. The figures below are read from the chain table that the stitching step writes with the routed layout,
+and the inversions are counted again from the routed netlist by tracing each chain from its input to its output.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 14 26
 
-``make gds`` writes the routed database, DEF, netlist and GDS into build/layout/, and ``make views`` the abstract
-LEF, Liberty models at SS and FF, the SDC as read and the extracted SPEF into build/views/. The Liberty models
-leave out the exceptions on the reset inputs, so a parent should keep the specification's bound on those inputs
-itself.
+   * - Chains
+     - Clock
+     - Flops each
+     - Inversions
+     - ``scan_out`` returns
+   * - 0 to 3, 5, 6, 8, 10 to 12, 14 to 19, 22, 24 to 27, 29 to 35, 37 (29 chains)
+     - ``core_clk``
+     - 413
+     - 413
+     - the complement
+   * - 4, 7, 9, 13, 20, 21, 23, 28, 36, 38 (10 chains)
+     - ``core_clk``
+     - 414
+     - 414
+     - the value shifted in
+   * - 39
+     - ``reg_clk``
+     - 123
+     - 123
+     - the complement
+
+The 39 ``core_clk`` chains hold 16,117 flops and chain 39 holds the 123 ``reg_clk`` scan flops, 16,240 in all. The
+shortest chain has 123 flops and the longest 414, against a limit of 500. The synchronizer flops are plain flops on
+no chain, six of them in the ``reg_clk`` domain.
+
+Parity. The ASAP7 scan flop (SDFH) has only an inverted output, so every flop inverts the bit that it passes on. No
+inverter lies on any chain between the flops, so a chain inverts once for each flop. A chain of odd length
+returns the complement of the bit shifted in, and one of even length returns the bit itself. The flop at position p,
+counted from 0 at ``scan_in``, holds the complement of the bit it received from ``scan_in`` when p is odd. The chain
+table lists every register with its position and this inversion, which pattern generation needs.
+
+Shift. Mode shift holds ``scan_en`` at 1, which selects the scan input of every scan flop and the test enable of every
+clock gate, so every gated register shifts. Both clocks run at 10 ns (100 MHz). ``core_clk`` shifts chains 0 to 38
+and ``reg_clk`` shifts chain 39, so the two clocks need no phase relation during shift. The shift constraints give
+``scan_in`` and ``scan_out`` a budget of 2.5 ns, a quarter of the period, against the chain's own clock, and setup
+was met with +0.743 ns of slack at SS in run signoff-2. The scan shift simulation on the routed netlist held both
+resets low for 30 ns with both clocks running, released them, and shifted with both clocks in phase, driving
+``scan_in`` and sampling ``scan_out`` at the falling edge. Every chain returned its pattern at its length and parity.
+
+Capture. A capture cycle with ``scan_en`` at 0 is timed by mode func, at up to 1.0 GHz on ``core_clk`` and 250 MHz
+on ``reg_clk``. The paths between the two clocks have no hold check in either mode, so a capture that pulses both
+clocks in the same cycle is not timed across the register port crossing. Pattern generation should pulse one clock
+at a time or mask the flops that capture from the other domain.
+
+``scan_en`` timing. The constraints give ``scan_en`` a budget of 250 ps in mode func and 2.5 ns in mode shift, both
+against the mean ``core_clk`` arrival. Each mode holds ``scan_en`` constant, however, so neither times a change of it,
+and the timing models give the pin a capacitance but no arc. ``scan_en`` reaches the 16,466 scan enable pins of the
+scan flops and clock gates through a buffer tree. For these notes its arrival was measured on the routed parasitics
+with both clocks at 10 ns, the 5% derates, no case analysis on ``scan_en`` and a change of it launched at a
+``core_clk`` edge at the pins. This is no sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - Earliest pin (ns)
+     - Latest pin (ns)
+     - Hold slack if launched at a ``core_clk`` edge (ns)
+   * - SS
+     - 0.014
+     - 1.165
+     - -0.259
+   * - FF
+     - 0.007
+     - 0.531
+     - -0.142
+
+A change of ``scan_en`` must therefore keep clear of the rising edges of both clocks. At the macro's pins it must
+come at least 0.3 ns after a rising edge of either clock and at least 1.2 ns before the next one, which covers SS and
+the constraints' uncertainty. A change at the falling edge of a 10 ns test clock meets both with several nanoseconds
+to spare.
+
+Power
+-----
+
+The macro has one supply, ``VDD``, and one ground, ``VSS``, at the kit's nominal 0.70 V (0.63 V at SS, 0.77 V at FF).
+Its block pins are the M9 straps in the supply table above, 1.6 µm wide. Each ``VSS`` strap runs 3.2 µm west of a
+``VDD`` strap, and the pairs repeat at a pitch of 21.6 µm. The seven pairs over the west part of the L run from
+y = 2.151 to 192.249 µm, and the four pairs over the east arm from y = 2.151 to 105.920 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Layer
+     - Use
+     - Width and pitch
+   * - M1, M2
+     - rails on every cell row
+     - 0.018 µm
+   * - M5
+     - vertical straps over the core and the SRAMs, joining the SRAMs' M4 supply stripes
+     - 0.12 µm, pitch 5.4 µm
+   * - M6
+     - horizontal straps
+     - 0.288 µm, pitch 5.4 µm
+   * - M7
+     - sparse vertical straps joining M6 to M8
+     - 0.544 µm, pitch 21.6 µm
+   * - M8, M9
+     - horizontal and vertical mesh, block supply pins on M9
+     - 1.6 µm, pitch 21.6 µm
+
+Feed assumption. The parent's grid joins every M9 strap of the macro along its whole length, as a continuous top
+mesh over the macro would. The static IR-drop check of run signoff-2 used this feed, with every pin shape on M9
+taken as an ideal supply. A parent that feeds the macro at discrete bumps or at its edges alone will see a larger
+drop and must check it again with its own feed points.
+
+Workload power. On the sustained workload run (a frame of 2,048 matches, 50.5 µs) the macro draws 59.0 mW at TT in
+mode func, with ``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz. The split is given below. The SRAMs' share is
+what their Liberty views and the specification's figures of 1.5 mW for each match bank and 0.5 mW for the schedule
+SRAM state, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the figures
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Power (mW)
+   * - SRAMs
+     - 37.9
+   * - flops
+     - 8.7
+   * - combinational logic
+     - 8.0
+   * - clock network
+     - 4.5
+   * - total, leakage of 1.2 mW included
+     - 59.0
+
+Drop. The specification limits the static drop to 3% of the supply per rail, with 1.5 mW for each match bank and
+0.5 mW for the schedule SRAM. The drops of the parent's grid and of the macro add, so this limit is shared between
+them. Run signoff-2 measured 0.99% (6.96 mV) on ``VDD`` and 1.16% (8.09 mV) on ``VSS``, both worst at the clock
+buffer of bank 1 near the north edge (76.8, 191.4 µm). That leaves the parent 2.01% (14.1 mV) on ``VDD`` and 1.84%
+(12.9 mV) on ``VSS`` between the supply and the macro's M9 straps.
+
+Views
+-----
+
+The macro is handed over as an abstract LEF, Liberty timing models at SS and FF, the routed netlist, SPEF at SS and
+FF, an SDC for each mode and the GDS. ``make views`` writes them from the routed database into build/views/, each
+timing model in a session with one corner loaded and from an SDC without the input driving cells, which the writer
+would count into every arc. ``make check-views`` holds them to the routed DEF and to flat timing of the routed netlist
+with its SPEF at each corner (``scripts/check_views.py``). The LEF, the two models and the two SDC files are
+committed under views/, and sign-off compares them with those just built. The netlist, SPEF and GDS are not
+committed; the release record lists their sizes and SHA-256 checksums from build/views/checksums.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 36 28
+
+   * - View
+     - File
+     - Contents
+     - Left out
+   * - Abstract
+     - views/zumaia_hge.lef
+     - SIZE 237.06 × 194.40 µm, class BLOCK. 264 signal pins at their DEF places (114 on M4, 150 on M5), VDD and VSS
+       on the M9 straps. Obstructions on every layer cover the notch.
+     - The L itself, since a LEF macro is a rectangle: a parent that places the descriptor buffer in the notch takes
+       the outline from this document or the DEF. No antenna data.
+   * - Timing models
+     - views/zumaia_hge_SS.lib (0.63 V, 100 C), views/zumaia_hge_FF.lib (0.77 V, 0 C)
+     - Mode func. Setup and hold of each input against its clock, clock to output early and late, insertion delay
+       minimum and maximum, pulse width and period limits. Setup and hold include the macro's 5% derate; the delays
+       do not, so the parent applies its own OCV to them. An output's tables count its pin capacitance, the macro's
+       own net, into the load.
+     - Mode shift, internal paths and the reset bound (section Resets). The ``area`` is that of the cells
+       (18,208 µm\ :sup:`2`), not the outline.
+   * - Constraints
+     - views/zumaia_hge_func.sdc, views/zumaia_hge_shift.sdc
+     - Each mode's constraints in ps and fF, clocks propagated, port delays referred to the register nearest the mean
+       clock arrival.
+     - Nothing.
+   * - Netlist
+     - build/views/zumaia_hge.v
+     - Flat routed gate netlist.
+     - Taps, fillers, decaps and supply connections.
+   * - Parasitics
+     - build/views/zumaia_hge_SS.spef, build/views/zumaia_hge_FF.spef
+     - Extraction with the kit's one set of rules, so every net has the same total capacitance in both.
+     - Nothing.
+   * - Layout
+     - build/views/zumaia_hge.gds
+     - Merged GDS, written without time stamps.
+     - The SRAMs' contents, since the kit's memories are empty cells.
+
+Every arc of both models agrees with flat timing within 5 ps at one point of its table (40 ps slew at each input,
+2.88 fF plus the pin's own capacitance at each output). The largest difference is 3.7 ps, on the setup of inputs
+with long pin wires (``reg_*``, ``match_tlast``), where the model reads optimistic. The models' pulse-width and
+period limits, output transitions and pin capacitances are read but not compared, and the rest of each table is not
+checked.
+
+Sign-off
+--------
+
+The figures in these notes come from run signoff-2, the latest whole sign-off run, on the layout built from the RTL
+and flow of commit b8014a8. That run is not the release run, and this section names the release run once it has been
+made. The verdict of signoff-2 was SIGNOFF OPEN, so the macro is not signed off. Every check passed except mutants,
+where 24 of 30 were caught against a bar of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Area
+     - Checks run
+     - Result
+   * - function
+     - lock, design, bench, coverage, gatesim, rtl and equiv (equivalence with ``scan_en`` at 0), goals
+     - passed, lane rate 0.4988
+   * - mutants
+     - mutants
+     - open, 24 of 30 caught
+   * - crossings
+     - crossings, with the synchronizers and qualified buses of the register port and both resets
+     - passed
+   * - timing
+     - slack, corners, parasitics, clocks, constrained, exceptions, sdc, electrical, in modes func and shift at SS,
+       TT and FF with 5% OCV
+     - passed, setup +0.034 ns (func, SS), hold +0.009 ns (FF)
+   * - layout
+     - placement, size, structure, grid, macros, routing, DRC on 96 of the die's 480 windows, LVS
+     - passed
+   * - power
+     - power, ir
+     - passed, 59.0 mW, drop 1.16%
+   * - not applicable
+     - antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record
+     -
+
+The project's own checks passed on the same layout: the scan shift simulation through all 40 chains, the four-state
+reset check at two ``reg_clk`` phases, the SLVT share (0.1% of the cells), the floorplan check and the clock-tree
+script. LVS traced the metal and vias of the GDS to the cells' pins, because the kit has no LVS deck, and took the
+SRAMs as their LEF pins. Every path through an SRAM rests on the kit's typical-only SRAM views with a 10% derate and
+is an estimate. The pin map, the clock-tree figures, the chain inversions and the ``scan_en`` arrival in these notes
+were read again from the same routed layout after run signoff-2.
