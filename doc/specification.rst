@@ -554,6 +554,17 @@ A refit pass starts only when all earlier passes have returned their counts, bec
 At the stop, the control aborts a running attempt, ends the pass in the lanes, flushes the queue and waits for the
 last pass to leave the tree before it loads the result.
 
+The stopping rule is decided a fixed number of cycles after each comparison, set by the bit lengths of its operands.
+Here b(x) is the bit length of x, k the number of hypotheses compared so far with this one, and c the best count. A
+comparison made in cycle t is counted in STAT_HYPOTHESES from cycle t + 1. If the best count is the one of the
+previous check, the rule is decided in cycle t + b(k) + 2, which is at most 18 cycles after the comparison. After the
+refit iterations of a new best, the rule is decided in cycle t\ :sub:`i` + b(c) + b(c\ :sup:`2`) + b(k) + 4, at most
+55 cycles after the cycle t\ :sub:`i` in which the iterations end, that is, in which the count and sums of the last
+refit pass are both known or a refit fails. While the best count is 0 the rule is not evaluated, and the hypothesis
+retires in the cycle after its comparison. When the decision ends the estimation and nothing else is in flight, as
+when the hypothesis used the last draw that MAX_DRAWS allows, ``result_tvalid`` is high from the fourth cycle after
+the decision.
+
 Frames and results
 ------------------
 
@@ -692,7 +703,7 @@ of a unit testbench on the RTL as it stands, and the limit beside it is the budg
      -
      - RTL
    * - stopping-rule check after a comparison
-     - about 55 after a new best count, about 18 otherwise
+     - at most 55 after a new best count, at most 18 otherwise (section `Pipelined schedule`_)
      -
      - RTL
 
@@ -851,7 +862,10 @@ Control and result
 The control keeps the estimation state, the queue reservations, the hypotheses awaiting comparison and the best model,
 and applies the hazard rules of section `Pipelined schedule`_. The stopping rule is checked by a serial multiplier, one
 multiplier bit a cycle. N\ :sup:`4` × STOP_LOG is formed once per frame when estimation starts, and best_count\ :sup:`4`
-is kept until the best count changes. The result unit converts each Q2.13 code to FP32 as it loads the beat, and
+is kept until the best count changes. A product takes one cycle more than its multiplier has bits, so
+best_count\ :sup:`2`, best_count\ :sup:`4` and k × best_count\ :sup:`4` take b(c) + 1, b(c\ :sup:`2`) + 1 and
+b(k) + 1 cycles, and a check with best_count\ :sup:`4` kept forms only the last. These lengths give the decision cycles
+of section `Pipelined schedule`_. The result unit converts each Q2.13 code to FP32 as it loads the beat, and
 ``result_tready`` enables the output flops in the same cycle.
 
 Register port
@@ -987,9 +1001,326 @@ leaves the macro on a short wire. No other logic is fenced. At LANES = 3 every l
 data of all eight banks converges on the lane feed, and the lanes, the feed and the arm adders are placed with the
 rest of the logic by timing-driven global placement.
 
-The arm sums, the hypothesis, the bank read data, the gather reads and the ingest writes of both arms cross to the
-hub at the inner corner. A strip 6 µm wide and 30 µm long runs along each arm boundary from the inner corner, kept
-free of placement by a soft blockage, to leave room for these wires.
+The plan has the arm sums, the hypothesis, the bank read data, the gather reads and the ingest writes of both arms
+cross to the hub at the inner corner. A strip 6 µm wide and 30 µm long runs along each arm boundary from the inner
+corner, kept free of placement by a soft blockage, to leave room for these wires.
+
+In the routed layout the units lie as in the figure and the first table below. Registers and clock gates keep the
+name of their unit in the flat netlist. Every other cell is given the unit that most of its fanout reaches through
+logic, nearest registers first, and a cell whose fanout reaches no register takes the unit of most of its drivers. Of
+the 73,461 standard cells outside the fill, the taps and the clock tree, 22.4% are assigned by name, 70.7% by fanout
+and 5.8% by their drivers, and 1.1% stay unassigned. The table counts registers, clock gates and logic, and leaves out
+the 8,944 repair buffers. For the solver, the lanes, the adder tree, the gather, the lane feed and the ingest the
+counts agree with the counting run of synthesis (section `Cells`_) within 2%. The core's glue logic, 1,296 cells in
+that run, is shared out among the units that it joins. The hypothesis broadcast comes out 596 cells above its count,
+the largest difference. The box holds the 90% of a unit's cells nearest its median point, and the shares count cell
+centres in the hub (x < 142.02 µm and y < 106.92 µm) and in the two arms. ``make picture`` draws the figure and writes
+the figures of both tables from the routed DEF.
+
+.. figure:: floorplan_units.png
+   :width: 100%
+
+   Standard cells of the routed layout by unit, with the SRAMs, the signal pins and the M8 and M9 mesh.
+
+.. list-table:: Units after routing (µm)
+   :header-rows: 1
+   :widths: 28 9 8 8 8 15 24
+
+   * - Unit
+     - Cells
+     - Hub
+     - North arm
+     - East arm
+     - Centroid
+     - 90% box, x and y
+   * - ingest
+     - 343
+     - 0%
+     - 72%
+     - 28%
+     - (104.4, 117.4)
+     - 50.1 to 163.8, 101.4 to 133.5
+   * - match bank wrappers (8)
+     - 971
+     - 0%
+     - 51%
+     - 49%
+     - in the eight fences
+     -
+   * - schedule memory wrapper
+     - 109
+     - 100%
+     - 0%
+     - 0%
+     - (11.9, 73.9)
+     - 6.3 to 20.4, 60.9 to 84.1
+   * - sampler
+     - 1,368
+     - 47%
+     - 53%
+     - 0%
+     - (15.1, 106.3)
+     - 5.3 to 36.0, 80.9 to 128.4
+   * - gather
+     - 941
+     - 32%
+     - 68%
+     - 0%
+     - (72.7, 113.6)
+     - 36.3 to 110.9, 87.1 to 133.5
+   * - solver
+     - 17,573
+     - 96%
+     - 2%
+     - 1%
+     - (59.5, 42.8)
+     - 12.4 to 125.3, 2.6 to 103.3
+   * - hypothesis broadcast
+     - 2,321
+     - 54%
+     - 46%
+     - 0%
+     - (70.0, 104.2)
+     - 48.5 to 93.7, 80.1 to 129.2
+   * - scoring sequencer
+     - 521
+     - 0%
+     - 92%
+     - 8%
+     - (71.6, 127.3)
+     - 47.6 to 77.9, 114.3 to 145.4
+   * - lane feed
+     - 1,236
+     - 58%
+     - 38%
+     - 5%
+     - (102.9, 105.0)
+     - 54.9 to 133.2, 82.8 to 148.4
+   * - lane 0
+     - 8,851
+     - 99%
+     - 0%
+     - 0%
+     - (100.0, 55.3)
+     - 73.7 to 134.8, 19.3 to 92.7
+   * - lane 1
+     - 8,919
+     - 7%
+     - 91%
+     - 2%
+     - (112.0, 130.8)
+     - 76.0 to 139.7, 96.0 to 167.5
+   * - lane 2
+     - 8,804
+     - 22%
+     - 1%
+     - 77%
+     - (158.0, 79.3)
+     - 127.0 to 188.0, 45.5 to 103.8
+   * - adder tree and accumulators
+     - 6,864
+     - 47%
+     - 3%
+     - 50%
+     - (139.7, 39.0)
+     - 115.7 to 169.9, 6.9 to 67.1
+   * - control
+     - 3,416
+     - 48%
+     - 52%
+     - 0%
+     - (30.2, 102.4)
+     - 7.0 to 66.0, 66.6 to 130.5
+   * - core registers
+     - 1,056
+     - 99%
+     - 1%
+     - 0%
+     - (23.0, 82.7)
+     - 7.1 to 40.0, 64.4 to 102.2
+   * - result
+     - 615
+     - 74%
+     - 26%
+     - 0%
+     - (59.4, 91.7)
+     - 39.9 to 74.9, 67.1 to 117.6
+   * - register port and reset synchronizers
+     - 609
+     - 100%
+     - 0%
+     - 0%
+     - (37.1, 63.6)
+     - 20.8 to 53.7, 52.5 to 74.1
+
+Timing-driven placement put lane 0, which the adder tree counts in the north arm, in the hub between the solver and
+the tree. Lane 1 fills the north arm below banks 1 and 5, and lane 2 lies in the east arm west of banks 6 and 7. The
+adder tree forms one block on the south edge across the boundary of the hub and the east arm, with both arm sums, the
+transport registers, the hub sum and the accumulators in it. The broadcast, the gather, the lane feed and the
+sequencer lie west of the inner corner along the boundary of the north arm. The solver fills most of the hub, and
+control, the core registers and the sampler lie along the west edge above the schedule SRAM.
+
+The second table measures the arm sums, the hypothesis and the gather buses register to register. A pair is a driver
+and a sink register joined through logic, so an adder gives a pair for every bit that a carry reaches. Distances are
+Manhattan between register centres. The corner columns give the median distance of the drivers and of the sinks from
+the inner corner at (142.02, 106.92), and the median distance from the corner to the straight line between driver and
+sink.
+
+No bus converges at the corner. The registers of the tree lie 60 to 100 µm from it, those of the broadcast, the
+gather and the solver's slots 55 to 91 µm, and the straight lines of the links pass it at medians of 27 to 73 µm.
+Stages whose ends were both free to move stay short, with medians of 4 to 43 µm and at most 86 µm. The longest stage
+is the bank read data into the gather's arm registers, whose drivers are fenced beside the banks. It spans a median of
+167.5 µm and at most 232.9 µm in one cycle from the banks of the east arm, and 80.8 µm and 125.4 µm from those of the
+north arm.
+
+.. list-table:: Register-to-register distances of the corner buses after routing (µm)
+   :header-rows: 1
+   :widths: 30 10 10 8 8 12 12 10
+
+   * - Link
+     - Arm or lane
+     - Pairs
+     - Median
+     - Max
+     - Drivers to corner
+     - Sinks to corner
+     - Line to corner
+   * - lane products to arm sums
+     - lane 0
+     - 228
+     - 5.5
+     - 14.8
+     - 77.3
+     - 74.6
+     - 63.8
+   * - lane products to arm sums
+     - lane 1
+     - 4,428
+     - 33.6
+     - 85.8
+     - 48.3
+     - 60.4
+     - 38.0
+   * - lane products to arm sums
+     - lane 2
+     - 4,428
+     - 17.6
+     - 69.6
+     - 50.3
+     - 60.4
+     - 41.2
+   * - arm sums to transport
+     - north
+     - 228
+     - 3.8
+     - 10.0
+     - 74.6
+     - 72.8
+     - 63.1
+   * - arm sums to transport
+     - east
+     - 228
+     - 5.0
+     - 24.3
+     - 60.1
+     - 64.0
+     - 50.1
+   * - transport to hub sum
+     - north
+     - 4,674
+     - 22.0
+     - 70.8
+     - 72.0
+     - 76.5
+     - 60.4
+   * - transport to hub sum
+     - east
+     - 4,674
+     - 27.6
+     - 69.4
+     - 63.4
+     - 76.5
+     - 53.9
+   * - hub sum to accumulators
+     -
+     - 26,013
+     - 30.8
+     - 76.1
+     - 84.3
+     - 99.0
+     - 72.5
+   * - current hypothesis to arm copies
+     - north
+     - 128
+     - 17.1
+     - 57.1
+     - 76.8
+     - 68.9
+     - 57.8
+   * - current hypothesis to arm copies
+     - east
+     - 128
+     - 14.5
+     - 41.9
+     - 76.8
+     - 63.2
+     - 56.4
+   * - arm copies to lane hypothesis
+     - lane 0
+     - 128
+     - 6.6
+     - 21.9
+     - 68.9
+     - 71.8
+     - 56.6
+   * - arm copies to lane hypothesis
+     - lane 1
+     - 128
+     - 23.3
+     - 46.8
+     - 63.2
+     - 50.3
+     - 42.1
+   * - arm copies to lane hypothesis
+     - lane 2
+     - 128
+     - 32.0
+     - 64.4
+     - 63.2
+     - 34.2
+     - 27.4
+   * - bank read data to gather arm
+     - north
+     - 256
+     - 80.8
+     - 125.4
+     - 123.6
+     - 54.7
+     - 48.6
+   * - bank read data to gather arm
+     - east
+     - 256
+     - 167.5
+     - 232.9
+     - 126.9
+     - 55.1
+     - 26.9
+   * - gather arm to solver slots
+     - north
+     - 256
+     - 43.1
+     - 60.3
+     - 54.7
+     - 91.1
+     - 48.8
+   * - gather arm to solver slots
+     - east
+     - 256
+     - 41.4
+     - 64.7
+     - 55.1
+     - 91.1
+     - 49.2
 
 Macros
 ------
@@ -1111,17 +1442,21 @@ Sizes and margins
 Cells
 -----
 
+The statement of work estimated the block at about 49,000 cells. The first synthesis measured 64,865 cells at
+LANES = 3, the smallest lane count that the statement of work accepts, so the planned size of the block is 65,000
+cells. No function was cut and none was added to approach the estimate.
+
 The measured counts come from the counting run of synthesis, which keeps each unit as a module, on the RTL of commit
 02d9139. They include every flop that the scan chains will carry, as a plain flop, and the clock gates, but not the
-SRAMs. The planned figures are those of the architecture, with 6,000 cells a lane.
+SRAMs. The first column is the architecture's estimate, with 6,000 cells a lane.
 
 .. list-table:: Standard cells per unit at LANES = 3
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Unit
-     - Planned
-     - Measured
+     - Estimate
+     - Planned (measured)
      - Registers
    * - ingest
      - 600
@@ -1180,17 +1515,24 @@ SRAMs. The planned figures are those of the architecture, with 6,000 cells a lan
      - 64,865
      - 16,254
 
-The flat netlist of the same commit has 64,874 cells, the nine SRAMs included, and the same 16,254 registers. This is
-about 32% over the 49,000 cells of the statement of work and 46% over the plan. The units over their plan are:
+The flat netlist of the same commit has 64,874 cells, the nine SRAMs included, and the same 16,254 registers. The
+run record synthesis-1 gives each unit synthesized alone, which agrees with this table within a few percent for the
+large units. The large units are that size for these reasons:
 
-* the solver, whose register file of 88 words with its read multiplexers takes about 5,700 cells,
-* the lanes, whose seven 16 × 16 multipliers take about 4,000 cells in each lane,
-* the hypothesis broadcast, which holds eight 128-bit hypotheses (four queue entries, the refit source, the current
-  pass and one copy per arm) where the plan counted three,
-* control and result, by 3,572 cells, and the adder tree, by 363.
+* The solver holds the 8 × 9 matrix of the four-point system and two banks of factors in a register file of
+  88 FP32 words (2,816 flops). Its three read ports, two of them over all 88 words, feed the one fused
+  multiply-add and take about 5,700 cells with the register file. The FMA, the reciprocal seed and the conversions make up most of the rest.
+* Each lane forms the refit products of one match every four cycles in seven 16 × 16 multipliers, which take about
+  4,000 of its 8,841 cells. The estimate assumed fewer multipliers than the refit products need at that rate.
+* The hypothesis broadcast holds eight 128-bit hypotheses: four queue entries, the refit source, the current pass
+  and one copy for each arm. The estimate counted three.
+* Control, sequencing and result come to about 6,900 cells when synthesized alone (6,615 here, with the scoring
+  sequencer and lane feed). Control carries nine 32-bit statistics counters, the best hypothesis and its count, the
+  pending count comparisons and the stopping rule's serial multiplier with its 64-bit operands, and the core
+  registers hold the configuration and the schedule port. The estimate of 1,300 left out the statistics and the
+  stopping rule.
 
-The plan had no figure for the scoring sequencer, the lane feed and the glue logic. The front units and the register
-port are below their plan.
+The adder tree is 363 cells over its estimate. The front units and the register port are below theirs.
 
 Area and utilization
 --------------------
@@ -1230,9 +1572,11 @@ Stage budget
      - about 765
 
 The RTL is pipelined for 765 ps of logic a stage. A 48-bit add fits a stage at RVT. A 16 × 16 multiply needs LVT and
-one full stage, and the FMA's 24 × 24 multiply takes two stages, so both map to LVT. A wire longer than about 60 µm gets
-a register stage of its own, which is why the arm sums, the gather bus and the hypothesis each cross the inner corner
-between two registers. SLVT is kept for repair of critical paths and is limited to 32% of the cells.
+one full stage, and the FMA's 24 × 24 multiply takes two stages, so both map to LVT. The plan gives a wire longer than
+about 60 µm a register stage of its own, which is why the arm sums, the gather bus and the hypothesis each cross
+between two registers. In the routed layout one stage is longer: the bank read data of the east arm runs up to 232.9 µm
+into the gather's arm registers (section `Regions`_), and meets timing with the rest. SLVT is kept for repair of
+critical paths and is limited to 32% of the cells.
 
 At placement (commit b33a7da) the worst setup slack is +0.058 ns and the total negative slack 0, at SS with the scan
 flops swapped in, the clock gates, the 5% derates and 30 ps of uncertainty, and with ideal clocks. Hold is not yet
