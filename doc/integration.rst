@@ -519,8 +519,9 @@ reset length, derives it.
 Release. Each reset is released through a two-flop synchronizer in its own domain, and is also synchronized into the
 other domain, where it asserts at once and releases two edges of that domain's clock after the reset pin rises. The
 two resets may be released in either order or together. An access may be requested in the first ``reg_clk`` cycle
-after either release. ID_STATUS is answered at once, and any other access waits in the block until both resets have
-ended in both domains. ID_STATUS.CORE_READY reads 0 from the assertion of ``core_rst_n`` until two ``reg_clk`` edges
+after either release. ID_STATUS is answered without waiting for the core, and any other access waits in the block
+until both resets have ended in both domains. The Interface document, section First cycles after a reset, gives the
+exact edges. ID_STATUS.CORE_READY reads 0 from the assertion of ``core_rst_n`` until two ``reg_clk`` edges
 after its release, so software can poll it to learn that the core is out of reset.
 
 .. list-table::

@@ -485,4 +485,48 @@ that the core did not give. A write may reach the core twice, once before the re
 and in both cases it writes the same value to the same address.
 
 An access may be requested in the first ``reg_clk`` cycle after either reset is released. An access to ID_STATUS is
-answered at once. Any other access waits in the block until both resets have ended in both domains.
+answered without waiting for the core, and any other access waits in the block until both resets have ended in both
+domains. The next section gives the exact edges.
+
+First cycles after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core access starts at the ``reg_clk`` edge after the one that first samples ``reg_req`` high, and not before
+CORE_READY is 1 in the ``reg_clk`` domain. The core performs it at the fourth ``core_clk`` edge after the start edge. A
+read returns the value held just before that edge, and a write takes effect at it. For every address but the
+schedule, ``reg_ack`` then rises at the fourth ``reg_clk`` edge after the start edge. A write that sets CTRL.ENABLE
+while the ingest is idle raises ``match_tready`` at the sixth ``core_clk`` edge after the start edge, so the first beat
+can be taken at the seventh.
+
+The table counts the edges of ``reg_clk`` from the release, the first edge after it being edge 1, for an access whose
+``reg_req`` is raised before edge 1. The counts hold when the release and the edges of the two clocks are apart by
+more than the setup and hold time of a flop. A release or a crossing that falls within that window can take one edge
+more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 24 38
+
+   * - Reset released
+     - ``reg_ack`` for ID_STATUS
+     - ``reg_ack`` for a core register
+     - ``match_tready``
+   * - ``core_rst_n`` alone
+     - edge 2, CORE_READY 0
+     - edge 7, the transfer starting at edge 3
+     - low until CTRL.ENABLE is written. An ENABLE write raised before edge 1 lets the first beat in at the seventh
+       ``core_clk`` edge after edge 3.
+   * - ``reg_rst_n`` alone
+     - edge 4, CORE_READY 1
+     - edge 8, ``reg_req`` first sampled at edge 3
+     - unchanged. The match and result streams go on through the reset.
+   * - both
+     - edge 4, CORE_READY 1
+     - edge 8
+     - as for ``core_rst_n`` alone, with the ENABLE write starting at edge 4.
+
+The core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. No port shows that edge, because
+``match_tready`` stays low until CTRL.ENABLE is written and no access reaches the core before the third ``reg_clk``
+edge. Counted in ``core_clk`` cycles at the nominal periods, the first beat after a core reset, with the ENABLE write
+raised at once, is taken 15 to 19 edges after the release, and the first core register access is acknowledged 24 to
+28 ns after it. The spread is the phase of ``reg_clk``, which is asynchronous to ``core_clk``.

@@ -79,6 +79,16 @@ package hge_tb_pkg;
     return random_below(100) < percent;
   endfunction
 
+  function automatic int bit_length(longint unsigned value);
+    int length;
+    length = 0;
+    while (value != 0) begin
+      length++;
+      value >>= 1;
+    end
+    return length;
+  endfunction
+
   function automatic bit is_schedule(logic [9:0] address);
     return address[9:8] == 2'b01;
   endfunction

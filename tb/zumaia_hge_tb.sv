@@ -18,6 +18,10 @@ module zumaia_hge_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real ACCESS_TIMEOUT_NS = 20000.0;
   localparam int WINDOW_SLACK = 16;
+  localparam int STOP_TO_RESULT = 4;
+  localparam int ENABLE_TO_BEAT = 6;
+  // a new best reaches its check only after a refit pass and a refit solve of 378 cycles
+  localparam int REFIT_MARGIN = 200;
 
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_TOGGLE, SINK_HOLD} sink_mode_t;
 
@@ -114,6 +118,19 @@ module zumaia_hge_tb;
     end
   end
 
+  // edges are numbered from 1, as core_cycle and reg_cycle count them at the sample before each
+  function automatic real reg_edge_time(longint number);
+    return REG_PHASE + real'(number - 1) * REG_PERIOD;
+  endfunction
+
+  function automatic longint reg_edge_after(real time_ns);
+    return longint'($floor((time_ns - REG_PHASE) / REG_PERIOD)) + 2;
+  endfunction
+
+  function automatic longint core_edge_after(real time_ns);
+    return longint'($floor((time_ns - core_period / 2.0) / core_period)) + 2;
+  endfunction
+
   // reset history
   real core_reset_start = 0.0;
   real core_reset_end = -1.0;
@@ -160,6 +177,7 @@ module zumaia_hge_tb;
   longint beats_accepted = 0;
   int frames_closed = 0;
   int overruns_seen = 0;
+  longint frame_end_cycle = 0;
   event frame_finished;
 
   // result sink
@@ -172,6 +190,7 @@ module zumaia_hge_tb;
   logic sink_stalled = 1'b0;
   logic [31:0] stalled_data = '0;
   logic stalled_last = 1'b0;
+  longint result_start_cycle = 0;
 
   // no beat may enter between the end of a frame and its result
   logic window_open = 1'b0;
@@ -186,6 +205,8 @@ module zumaia_hge_tb;
   int unsigned acks_seen = 0;
   logic ack_before = 1'b0;
   logic req_before = 1'b0;
+  longint access_request_edge = 0;
+  longint ack_rise_edge = 0;
 
   // configuration written during estimation
   logic disturb_enable = 1'b0;
@@ -233,7 +254,16 @@ module zumaia_hge_tb;
 
   // core-side port monitor
   // outputs are judged from the first edge, by which the asynchronous reset has acted
+  longint tready_rise_cycle = 0;
+  int tready_low_in_reg_reset = 0;
+  logic tready_before = 1'b0;
+
   always @(core_sample) begin
+    if (match_tready === 1'b1 && !tready_before)
+      tready_rise_cycle = core_cycle;
+    tready_before = match_tready === 1'b1;
+    if (!reg_rst_n && core_rst_n && match_tready !== 1'b1)
+      tready_low_in_reg_reset++;
     if (core_cycle < 2) begin
       // no judgement before the first edge
     end else if (!core_rst_n) begin
@@ -259,6 +289,7 @@ module zumaia_hge_tb;
         fail("reg_ack unknown after reset");
       if (reg_ack === 1'b1 && !ack_before) begin
         acks_seen++;
+        ack_rise_edge = reg_cycle - 1;
         if (!req_before)
           fail($sformatf("reg_ack rose without a request (last address %s)", register_name(access_address)));
         if (is_core_register(access_address) && core_reset_at($realtime + SAMPLE_LEAD - REG_PERIOD))
@@ -274,6 +305,7 @@ module zumaia_hge_tb;
 
   // match source
   function automatic void finish_frame(int record);
+    frame_end_cycle = core_cycle;
     if (result_queue.size() == 1 && sink_beat == 0 && result_tvalid !== 1'b1) begin
       window_open = 1'b1;
       window_first_accept = -1;
@@ -386,6 +418,8 @@ module zumaia_hge_tb;
         end
         if (verbose && result_tvalid === 1'b1 && sink_beat == 0 && !sink_stalled)
           $display("%0.1f ns: result presented", $realtime);
+        if (result_tvalid === 1'b1 && sink_beat == 0 && !sink_stalled && result_start_cycle < 0)
+          result_start_cycle = core_cycle;
         if (window_open && result_tvalid === 1'b1) begin
           window_open = 1'b0;
           if (window_first_accept >= 0 && core_cycle - window_first_accept > longint'(WINDOW_SLACK))
@@ -439,8 +473,11 @@ module zumaia_hge_tb;
     reg_req = 1'b1;
     started = $realtime;
     read_data = 'x;
+    access_request_edge = -1;
     forever begin
       @(reg_sample);
+      if (access_request_edge < 0)
+        access_request_edge = reg_cycle;
       if (reg_ack === 1'b1)
         break;
       if ($realtime - started > ACCESS_TIMEOUT_NS) begin
@@ -771,14 +808,102 @@ module zumaia_hge_tb;
     end
   endtask
 
+  // stop check timing
+  logic poll_enable = 1'b0;
+  logic poll_running = 1'b0;
+  logic [31:0] poll_words [$];
+  longint poll_edges [$];
+  int stops_timed = 0;
+
+  // the core performs an access at the fourth core_clk edge after the reg_clk edge that starts it
+  function automatic longint access_core_edge();
+    return core_edge_after(reg_edge_time(access_request_edge + 1)) + 3;
+  endfunction
+
+  task automatic poll_hypotheses();
+    logic [31:0] word;
+    while (poll_enable) begin
+      reg_read(STAT_HYPOTHESES, word);
+      poll_words.push_back(word);
+      poll_edges.push_back(access_core_edge());
+    end
+    poll_running = 1'b0;
+  endtask
+
+  // The frame is estimated again with MAX_DRAWS at the model's draw count, which keeps its result and
+  // leaves nothing drawn ahead, so the stop drains nothing. STAT_HYPOTHESES is read throughout, and the
+  // last comparison must fall exactly where the first result beat and the stop check put it.
+  task automatic time_stop_check(input int record, input real timeout_ns);
+    int model;
+    int hypotheses;
+    int draws;
+    int last_old;
+    int first_new;
+    longint comparison;
+    if (!case_has_statistics || record_result[record] < 0)
+      return;
+    model = 8 * record_result[record];
+    hypotheses = int'(case_statistics[model]);
+    draws = int'(case_statistics[model + 2]);
+    if (hypotheses == 0 || draws >= int'(case_config[3][15:0]))
+      return;
+    reg_write(MAX_DRAWS, 32'(draws));
+    poll_words.delete();
+    poll_edges.delete();
+    result_start_cycle = -1;
+    send_record(record);
+    poll_enable = 1'b1;
+    poll_running = 1'b1;
+    fork
+      poll_hypotheses();
+    join_none
+    wait (result_start_cycle >= 0);
+    poll_enable = 1'b0;
+    wait (!poll_running);
+    wait_traffic(timeout_ns, $sformatf("case %s frame %0d with MAX_DRAWS %0d", case_name, record, draws));
+
+    comparison = result_start_cycle - STOP_TO_RESULT - (bit_length(hypotheses) + 2);
+    last_old = -1;
+    first_new = -1;
+    // the statistics clear when estimation starts, two cycles after the last beat
+    foreach (poll_words[i])
+      if (poll_edges[i] > frame_end_cycle + 2 && poll_edges[i] < result_start_cycle) begin
+        if (poll_words[i] < 32'(hypotheses))
+          last_old = i;
+        else if (first_new < 0)
+          first_new = i;
+      end
+    $display("case %s frame %0d with MAX_DRAWS %0d: result at cycle %0d, %0d reads, %0d last at %0d, %0d first at %0d",
+             case_name, record, draws, result_start_cycle, poll_words.size(), hypotheses - 1,
+             last_old < 0 ? -1 : poll_edges[last_old], hypotheses, first_new < 0 ? -1 : poll_edges[first_new]);
+    if (first_new >= 0 && result_start_cycle - poll_edges[first_new] > longint'(REFIT_MARGIN)) begin
+      $display("case %s frame %0d: the last comparison found a new best, so refits precede the stop", case_name,
+               record);
+    end else begin
+      stops_timed++;
+      check(last_old >= 0 && poll_edges[last_old] <= comparison,
+            $sformatf("case %s frame %0d: STAT_HYPOTHESES read %0d at cycle %0d, after the last comparison (%0d)",
+                      case_name, record, hypotheses - 1, last_old < 0 ? -1 : poll_edges[last_old], comparison));
+      check(first_new < 0 || poll_edges[first_new] > comparison,
+            $sformatf("case %s frame %0d: STAT_HYPOTHESES read %0d at cycle %0d, before the last comparison (%0d)",
+                      case_name, record, hypotheses, first_new < 0 ? -1 : poll_edges[first_new], comparison));
+    end
+    read_statistics(record, 1'b0);
+    reg_expect(STAT_DRAWS, 32'(draws), "with MAX_DRAWS at the model's draws");
+    reg_expect(STAT_REJECTS, case_statistics[model + 3], "with MAX_DRAWS at the model's draws");
+    reg_write(MAX_DRAWS, case_config[3]);
+  endtask
+
   // one frame at a time, reading the statistics after each
-  task automatic run_case_by_frame(input string name, input bit rate, input real timeout_ns);
+  task automatic run_case_by_frame(input string name, input bit rate, input real timeout_ns, input bit timed = 1'b0);
     load_case(name);
     configure_case();
     for (int record = 0; record < record_count; record++) begin
       send_record(record);
       wait_traffic(timeout_ns, $sformatf("case %s frame %0d", name, record));
       read_statistics(record, rate);
+      if (timed)
+        time_stop_check(record, timeout_ns);
     end
   endtask
 
@@ -818,7 +943,8 @@ module zumaia_hge_tb;
   // tests
   task automatic test_workload();
     watchdog_ns = 3.0e6;
-    run_case_by_frame("workload", 1'b1, 2.5e6);
+    run_case_by_frame("workload", 1'b1, 2.5e6, 1'b1);
+    check(stops_timed > 0, "workload: no stop check was timed");
     if (rate_cycles > 0.0)
       $display("FIGURE lane_rate %0.4f", rate_tests / (LANES * rate_cycles));
     else
@@ -830,11 +956,12 @@ module zumaia_hge_tb;
     source_gap_percent = 20;
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 70;
-    run_case_by_frame("small_frames", 1'b0, 5.0e5);
-    run_case_by_frame("collinear", 1'b0, 5.0e5);
-    run_case_by_frame("identical", 1'b0, 1.0e6);
-    run_case_by_frame("corner", 1'b0, 5.0e5);
-    run_case_by_frame("pivot_limit", 1'b0, 5.0e5);
+    run_case_by_frame("small_frames", 1'b0, 5.0e5, 1'b1);
+    run_case_by_frame("collinear", 1'b0, 5.0e5, 1'b1);
+    run_case_by_frame("identical", 1'b0, 1.0e6, 1'b1);
+    run_case_by_frame("corner", 1'b0, 5.0e5, 1'b1);
+    run_case_by_frame("pivot_limit", 1'b0, 5.0e5, 1'b1);
+    check(stops_timed > 0, "small: no stop check was timed");
   endtask
 
   task automatic check_schedule_words(input int count, input string context_text);
@@ -857,7 +984,8 @@ module zumaia_hge_tb;
 
   task automatic test_refits();
     watchdog_ns = 3.0e6;
-    run_case_by_frame("refits", 1'b1, 2.5e6);
+    run_case_by_frame("refits", 1'b1, 2.5e6, 1'b1);
+    check(stops_timed > 0, "refits: no stop check was timed");
     if (rate_cycles > 0.0)
       $display("refits: lane rate %0.4f over all frames", rate_tests / (LANES * rate_cycles));
   endtask
@@ -1080,6 +1208,8 @@ module zumaia_hge_tb;
     logic [31:0] pending_word;
     int record;
     int long_record;
+    longint release_edge;
+    longint first_core_edge;
     real phases [4];
     watchdog_ns = 3.0e6;
     load_case("random_a");
@@ -1134,6 +1264,7 @@ module zumaia_hge_tb;
     send_record(long_record);
     send_record(record);
     wait (frame_beats >= record_beats[long_record] / 2);
+    tready_low_in_reg_reset = 0;
     fork
       reg_read(SEED, pending_word);
       begin
@@ -1142,6 +1273,8 @@ module zumaia_hge_tb;
       end
     join
     check(pending_word === case_config[5], $sformatf("SEED read %h across a register-port reset", pending_word));
+    check(tready_low_in_reg_reset == 0,
+          $sformatf("match_tready low in %0d cycles of a register-port reset in mid-frame", tready_low_in_reg_reset));
     wait (result_tvalid === 1'b1 || result_queue.size() == 0);
     align_core(0.7);
     reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
@@ -1158,7 +1291,17 @@ module zumaia_hge_tb;
         send_record(record);
       end
     join
-    restart_after_core_reset(-1, "frame offered in the first cycle after a core reset");
+    release_edge = reg_edge_after($realtime);
+    reg_access(1'b1, INLIER_THR, case_config[0], word, 1'b1);
+    check(ack_rise_edge == release_edge + 6,
+          $sformatf("first access after a core reset acknowledged at reg_clk edge %0d after the release, not 7",
+                    ack_rise_edge - release_edge + 1));
+    configure_case(1'b0, case_config[8] != 0);
+    first_core_edge = core_edge_after(reg_edge_time(access_request_edge + 1));
+    check(tready_rise_cycle == first_core_edge + ENABLE_TO_BEAT,
+          $sformatf("first beat possible at core_clk edge %0d after the start of the ENABLE write, not %0d",
+                    tready_rise_cycle - first_core_edge + 1, ENABLE_TO_BEAT + 1));
+    wait_traffic(1.0e6, "frame offered in the first cycle after a core reset");
 
     // both resets at the minimum length in mid-traffic, first with an access held over them,
     // then with an access raised in the first cycle after them
@@ -1181,9 +1324,13 @@ module zumaia_hge_tb;
     wait (frame_beats >= 3);
     align_core(0.7);
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
+    release_edge = reg_edge_after($realtime);
     reg_access(1'b0, INLIER_THR, 32'h0, word, 1'b1);
     check(word === reset_value(INLIER_THR),
           $sformatf("INLIER_THR read %h in the first cycle after both resets", word));
+    check(ack_rise_edge == release_edge + 7,
+          $sformatf("first access after both resets acknowledged at reg_clk edge %0d after the release, not 8",
+                    ack_rise_edge - release_edge + 1));
     reg_read(ID_STATUS, word);
     check(word === (ID_WORD | CORE_READY), $sformatf("ID_STATUS read %h after both resets", word));
     restart_after_core_reset(record, "frame after both resets");
@@ -1191,10 +1338,45 @@ module zumaia_hge_tb;
     // register-port reset alone while idle, then an access in its first cycle
     align_core(0.3);
     reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    release_edge = reg_edge_after($realtime);
     reg_access(1'b0, SEED, 32'h0, word, 1'b1);
     check(word === case_config[5], $sformatf("SEED read %h in the first cycle after a register-port reset", word));
+    check(ack_rise_edge == release_edge + 7,
+          $sformatf("first core access after a register-port reset acknowledged at reg_clk edge %0d, not 8",
+                    ack_rise_edge - release_edge + 1));
+    align_core(0.9);
+    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    release_edge = reg_edge_after($realtime);
+    reg_access(1'b0, ID_STATUS, 32'h0, word, 1'b1);
+    check(word === (ID_WORD | CORE_READY) && ack_rise_edge == release_edge + 3,
+          $sformatf("ID_STATUS read %h at reg_clk edge %0d after a register-port reset, expected %h at 4", word,
+                    ack_rise_edge - release_edge + 1, ID_WORD | CORE_READY));
     send_record(record);
     wait_traffic(1.0e6, "frame after a register-port reset");
+
+    // core reset alone: ID_STATUS answers at the second edge with CORE_READY 0, and an ENABLE write
+    // raised as the reset ends starts at the third edge
+    align_core(0.3);
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    release_edge = reg_edge_after($realtime);
+    reg_access(1'b0, ID_STATUS, 32'h0, word, 1'b1);
+    check(word === ID_WORD && ack_rise_edge == release_edge + 1,
+          $sformatf("ID_STATUS read %h at reg_clk edge %0d after a core reset, expected %h at 2", word,
+                    ack_rise_edge - release_edge + 1, ID_WORD));
+    align_core(0.7);
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    release_edge = reg_edge_after($realtime);
+    reg_access(1'b1, CTRL, 32'h1, word, 1'b1);
+    check(ack_rise_edge == release_edge + 6,
+          $sformatf("ENABLE write after a core reset acknowledged at reg_clk edge %0d after the release, not 7",
+                    ack_rise_edge - release_edge + 1));
+    first_core_edge = core_edge_after(reg_edge_time(release_edge + 2));
+    check(tready_rise_cycle == first_core_edge + ENABLE_TO_BEAT,
+          $sformatf("first beat possible at core_clk edge %0d after reg_clk edge 3 of a core reset, not %0d",
+                    tready_rise_cycle - first_core_edge + 1, ENABLE_TO_BEAT + 1));
+    $display("first beat possible at core_clk edge %0d after the core reset", tready_rise_cycle -
+             core_edge_after(core_reset_end) + 1);
+    restart_after_core_reset(record, "frame after a core reset with ENABLE written at once");
   endtask
 
   // Resets hit a register transfer at every nanosecond of its length. A read acknowledged before a core
