@@ -103,6 +103,22 @@ clock-trees: $(LAYOUT_DIR)/final.def scripts/clock_tree.tcl
 	  || { tail -20 $(LAYOUT_DIR)/clocks/clock_trees.log; exit 1; }
 	tail -8 $(LAYOUT_DIR)/clocks/clock_trees.log
 
+# worst paths by group, read from the last whole sign-off run
+PATHS_RUN ?= $(BUILD)/signoff/$(DESIGN)
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_CASES := func_SS func_FF shift_SS shift_FF
+
+.PHONY: paths
+paths: $(foreach case,$(PATHS_CASES),$(PATHS_DIR)/$(case).rpt) scripts/path_excerpt.py
+	python3 scripts/path_excerpt.py --worst-only $(filter %.rpt,$^) | tee $(PATHS_DIR)/summary.txt
+
+$(PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(PATHS_RUN)/report.json
+	mkdir -p $(PATHS_DIR)
+	PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	PATHS_REPORT=$@.part timeout 1800 openroad -no_init -threads 4 -exit scripts/worst_paths.tcl \
+	  > $(PATHS_DIR)/$*.log 2>&1 || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
 slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
