@@ -119,6 +119,11 @@ $(PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(PATHS_RUN)/report.json
 	  > $(PATHS_DIR)/$*.log 2>&1 || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
 	mv $@.part $@
 
+# redundant logic that the mutant proofs leave undecided
+.PHONY: check-f2q
+check-f2q:
+	sh tests/formal/f2q_zero_branch.sh $(BUILD)/formal
+
 slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
@@ -127,6 +132,7 @@ signoff: gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-f2q || status=1; \
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl || status=1; \
 	$(MAKE) clock-trees || status=1; \
 	$(MAKE) slvt-share || status=1; \
@@ -142,6 +148,7 @@ clean:
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/model
+	$(MAKE) check-f2q
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair

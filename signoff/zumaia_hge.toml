@@ -194,3 +194,9 @@ build = '''f=build/layout/final.v; a=$(grep -n -F '.Y(scan_out[7]));' $f | cut -
 command = "make scan-shift"
 says = "more than 500"
 needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "f2q_zero_code"
+patch = "tests/faults/f2q_zero_code.patch"
+command = "make check-f2q"
+says = "F2Q ZERO BRANCH FAIL"
