@@ -112,12 +112,24 @@ PATHS_CASES := func_SS func_FF shift_SS shift_FF
 paths: $(foreach case,$(PATHS_CASES),$(PATHS_DIR)/$(case).rpt) scripts/path_excerpt.py
 	python3 scripts/path_excerpt.py --worst-only $(filter %.rpt,$^) | tee $(PATHS_DIR)/summary.txt
 
+$(PATHS_RUN)/report.json:
+	@echo "paths: no sign-off run in $(PATHS_RUN), run make signoff first"; exit 1
+
 $(PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(PATHS_RUN)/report.json
 	mkdir -p $(PATHS_DIR)
 	PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
 	PATHS_REPORT=$@.part timeout 1800 openroad -no_init -threads 4 -exit scripts/worst_paths.tcl \
 	  > $(PATHS_DIR)/$*.log 2>&1 || { tail -20 $(PATHS_DIR)/$*.log; exit 1; }
 	mv $@.part $@
+
+# a scan_en change at the scan enable pins, which neither mode times
+.PHONY: scan-enable-timing
+scan-enable-timing: $(LAYOUT_DIR)/final.def scripts/scan_enable_timing.tcl
+	@test -s $(LAYOUT_DIR)/clocks/clock_trees.spef || { echo "scan-enable-timing: run make clock-trees first"; exit 1; }
+	SCAN_ENABLE_DEF=$< SCAN_ENABLE_SPEF=$(LAYOUT_DIR)/clocks/clock_trees.spef \
+	timeout 1800 openroad -no_init -threads $(THREADS) -exit scripts/scan_enable_timing.tcl \
+	  > $(LAYOUT_DIR)/clocks/scan_enable.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clocks/scan_enable.log; exit 1; }
+	grep -E '^scan_en|^scan enable|VIOLATED|MET|FAIL' $(LAYOUT_DIR)/clocks/scan_enable.log
 
 # redundant logic that the mutant proofs leave undecided
 .PHONY: check-f2q
