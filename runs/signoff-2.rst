@@ -17,6 +17,7 @@ signoff/pending. The macro is therefore not signed off.
     PASS  lvs          7 of 7 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: ...]
     SIGNOFF OPEN zumaia_hge (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
