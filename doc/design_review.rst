@@ -4,7 +4,7 @@ Design review
 The findings below were raised against the plan before design work, from the statement of work and the plan alone.
 Each finding carries the failing case that shows it, its severity, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column gives the result of the last run of that test or
-run, and the run is named in the README's table of results.
+run, which is the release run release-1.0 unless the row names another.
 
 Findings on the plan
 --------------------
@@ -48,8 +48,9 @@ Findings on the plan
      - Refit products at the scoring rate need about 14 multipliers a lane; the tree was budgeted at half its size.
      - medium
      - Refit passes at one match per lane every four cycles, the tree recounted at 6,500 cells.
-     - Per-unit cell and flop counts of the first synthesis against the plan (runs/synthesis-1.rst). State: the
-       lanes (9,075 cells each) and the tree exceed the plan; total 31% over 49,000, open.
+     - Per-unit cell and flop counts of the first synthesis against the plan (run record synthesis-1). State: the
+       lanes (9,075 cells each) and the tree exceed the plan; the planned size is corrected to 65,000 cells in the
+       specification, section Cells, and the design stands at 64,865 (run release-1.0).
    * - DR-6
      - The kit's SRAM models OR each write into the old word and start at X.
      - high
@@ -81,7 +82,7 @@ Findings on the plan
      - 820 ps of logic per stage is 20 to 55 ps too generous at SS with RVT scan flops.
      - medium
      - 765 ps of logic per stage, multipliers and FMA stages mapped to LVT.
-     - Slow-corner timing after synthesis and at placement with the Vt mix (runs/layout-1.rst). State: placed WNS
+     - Slow-corner timing after synthesis and at placement with the Vt mix (run record layout-1). State: placed WNS
        +0.058 ns, routed setup slack +0.034 ns, SLVT 0.1%.
    * - DR-11
      - The result flops' output delay fails with a 311 ps tree insertion against 550 ps.

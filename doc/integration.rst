@@ -4,8 +4,9 @@ Integration notes
 Zumaia-HGE is delivered as one flat hard macro for ASAP7. It is an L-shaped block of 237.06 × 194.40 µm with nine
 SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz), one active-low reset for
 each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
-handshakes, which the Interface document specifies. Measured figures come from the routed layout of run signoff-2
-(RTL and flow of commit b8014a8), unless the text says otherwise.
+handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.0
+(commit 91d0ecf, run release-1.0). A figure that names run signoff-2 was read on the earlier build of commit b8014a8
+and is repeated by the release run.
 
 Outline
 -------
@@ -572,7 +573,8 @@ path from its reset source to the pins with the 890 ps that the macro leaves, fo
     set_max_delay 890 -ignore_clock_latency -to [get_pins {u_hge/core_rst_n u_hge/reg_rst_n}]
 
 These lines are given here rather than in the views' SDC, because they name the parent's instance and reset source,
-which no view of the block can. They were read by the layout tool on a small test parent, and not run in any sign-off.
+which no view of the block can. They were tried on a small test parent in the layout tool while the views were
+written; that trial is not one of the project's checks, and no sign-off ran them.
 
 Scan
 ----
@@ -633,9 +635,10 @@ at a time or mask the flops that capture from the other domain.
 ``scan_en`` timing. The constraints give ``scan_en`` a budget of 250 ps in mode func and 2.5 ns in mode shift, both
 against the mean ``core_clk`` arrival. Each mode holds ``scan_en`` constant, however, so neither times a change of it,
 and the timing models give the pin a capacitance but no arc. ``scan_en`` reaches the 16,466 scan enable pins of the
-scan flops and clock gates through a buffer tree. For these notes its arrival was measured on the routed parasitics
-with both clocks at 10 ns, the 5% derates, no case analysis on ``scan_en`` and a change of it launched at a
-``core_clk`` edge at the pins. This is no sign-off check.
+scan flops and clock gates through a buffer tree. ``make scan-enable-timing`` measures its arrival on the routed
+parasitics of the clock-tree script, with both clocks at 10 ns, the 5% derates, no case analysis on ``scan_en`` and a
+change of it launched at a ``core_clk`` edge at the pins (``scripts/scan_enable_timing.tcl``). The table is from the
+layout of run release-1.0. This is no sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +698,7 @@ mesh over the macro would. The static IR-drop check of run signoff-2 used this f
 taken as an ideal supply. A parent that feeds the macro at discrete bumps or at its edges alone will see a larger
 drop and must check it again with its own feed points.
 
-Workload power. On the sustained workload run (a frame of 2,048 matches, 50.5 µs) the macro draws 59.0 mW at TT in
+Workload power. On the bench's workload run (frames of 2,048 matches, 99,980 ns) the macro draws 59.1 mW at TT in
 mode func, with ``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz. The split is given below. The SRAMs' share is
 what their Liberty views and the specification's figures of 1.5 mW for each match bank and 0.5 mW for the schedule
 SRAM state, and the activity comes from a simulation without cell delays, which leaves out glitch power, so the figures
@@ -716,12 +719,13 @@ are estimates.
    * - clock network
      - 4.5
    * - total, leakage of 1.2 mW included
-     - 59.0
+     - 59.1
 
 Drop. The specification limits the static drop to 3% of the supply per rail, with 1.5 mW for each match bank and
 0.5 mW for the schedule SRAM. The drops of the parent's grid and of the macro add, so this limit is shared between
 them. Run signoff-2 measured 0.99% (6.96 mV) on ``VDD`` and 1.16% (8.09 mV) on ``VSS``, both worst at the clock
-buffer of bank 1 near the north edge (76.8, 191.4 µm). That leaves the parent 2.01% (14.1 mV) on ``VDD`` and 1.84%
+buffer of bank 1 near the north edge (76.8, 191.4 µm), and the release run gives the same worst rail, 1.16%
+(8.10 mV). That leaves the parent 2.01% (14.1 mV) on ``VDD`` and 1.84%
 (12.9 mV) on ``VSS`` between the supply and the macro's M9 straps.
 
 Views
@@ -784,10 +788,12 @@ checked.
 Sign-off
 --------
 
-The figures in these notes come from run signoff-2, the latest whole sign-off run, on the layout built from the RTL
-and flow of commit b8014a8. That run is not the release run, and this section names the release run once it has been
-made. The verdict of signoff-2 was SIGNOFF OPEN, so the macro is not signed off. Every check passed except mutants,
-where 24 of 30 were caught against a bar of 26.
+Release 1.0 is commit 91d0ecf. A clean build of it ran ``make signoff`` and then the release run of sign-off on the
+same build (run record release-1.0). The release verdict is SIGNOFF FAIL, so the macro is not signed off. Every check
+passed except mutants, where 25 of 30 were caught against a bar of 26, and the whole run of ``make signoff`` gave
+SIGNOFF OPEN with mutants the only open check. The layout of that build is byte for byte the one that the earlier
+figures of these notes were read from, and its sign-off figures equal those of run signoff-2 but for the workload
+power (59.1 mW against 59.0, after the bench's new checks).
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +807,7 @@ where 24 of 30 were caught against a bar of 26.
      - passed, lane rate 0.4988
    * - mutants
      - mutants
-     - open, 24 of 30 caught
+     - failed at release, 25 of 30 caught
    * - crossings
      - crossings, with the synchronizers and qualified buses of the register port and both resets
      - passed
@@ -814,14 +820,16 @@ where 24 of 30 were caught against a bar of 26.
      - passed
    * - power
      - power, ir
-     - passed, 59.0 mW, drop 1.16%
+     - passed, 59.1 mW, drop 1.16%
+   * - views and project
+     - rebuilt (the committed views equal those built), faults (19 planted faults), record
+     - passed
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record
+     - antenna (the kit has no antenna rules), frozen, levels
      -
 
-The project's own checks passed on the same layout: the scan shift simulation through all 40 chains, the four-state
-reset check at two ``reg_clk`` phases, the SLVT share (0.1% of the cells), the floorplan check and the clock-tree
-script. LVS traced the metal and vias of the GDS to the cells' pins, because the kit has no LVS deck, and took the
-SRAMs as their LEF pins. Every path through an SRAM rests on the kit's typical-only SRAM views with a 10% derate and
-is an estimate. The pin map, the clock-tree figures, the chain inversions and the ``scan_en`` arrival in these notes
-were read again from the same routed layout after run signoff-2.
+The project's own checks passed on the same build: the view QA, the proof that the conversion's zero branch is
+redundant, the scan shift simulation through all 40 chains, the four-state reset check at two ``reg_clk`` phases, the
+SLVT share (0.1% of the cells), the floorplan check and the clock-tree script. LVS traced the metal and vias of the
+GDS to the cells' pins, because the kit has no LVS deck, and took the SRAMs as their LEF pins. Every path through an
+SRAM rests on the kit's typical-only SRAM views with a 10% derate and is an estimate.

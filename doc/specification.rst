@@ -1442,9 +1442,9 @@ Sizes and margins
 Cells
 -----
 
-The statement of work estimated the block at about 49,000 cells. The first synthesis measured 64,865 cells at
-LANES = 3, the smallest lane count that the statement of work accepts, so the planned size of the block is 65,000
-cells. No function was cut and none was added to approach the estimate.
+The statement of work estimated the block at about 49,000 cells. Synthesis measured 64,865 cells at LANES = 3, the
+smallest lane count that the statement of work accepts, so the planned size of the block is 65,000 cells. No function
+was cut and none was added to approach the estimate.
 
 The measured counts come from the counting run of synthesis, which keeps each unit as a module, on the RTL of commit
 02d9139. They include every flop that the scan chains will carry, as a plain flop, and the clock gates, but not the

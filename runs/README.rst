@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that reached a result. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in ns. The
+One row for each run that reached a result. Setup slack figures are at the slow corner (SS, 0.63 V, 100 C) and hold
+figures at the fast corner (FF), in ns. The
 SRAMs have only a typical timing view, so every figure that rests on their timing is an estimate. Each run has a
 record below the table where it decided something.
 
@@ -71,6 +72,24 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF OPEN: mutants (pending); 12,360 um2 of cells, 48.9% of the L
+   * - signoff-3 (make signoff on a clean build)
+     - 91d0ecf
+     - whole sign-off, both modes, views and own checks
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF OPEN: mutants (pending, 25 of 30)
+   * - release-1.0 (release run on the same build)
+     - 91d0ecf
+     - release sign-off
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF FAIL: mutants (25 of 30, bar 26)
 
 Records
 -------
@@ -79,4 +98,8 @@ Records
 - ``signoff-1.rst``: the first whole sign-off run, the port-buffer fault it found, and the fix.
 - ``layout-1.rst``: the placement and back-end runs and what each decided.
 - ``signoff-2.rst``: the whole run after the fix, SIGNOFF OPEN with mutants the only open check.
+- ``signoff-3.rst``: the closure run on a clean build: verdicts, the check table, the mutant survivors, the worst
+  paths by group and the slack from placement to sign-off.
+- ``release-1.0.rst``: the release run: commit, verdict, figures, run times and the views' checksums.
+- ``release-1.0-paths.txt``: the summary of every path group of the release run, written by ``make paths``.
 - ``ci-checks.rst``: the flow's CI checks seen failing on bad inputs, and the CI run time.

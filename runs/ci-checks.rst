@@ -24,9 +24,11 @@ with the netlist of the current synthesis, and each stopped make with an error.
      - the ground's global connection given a pattern that matches no pin
      - ``Error: power.tcl, 41 69997 supply pins are unconnected, such as _069186_/VSS ...``
 
-The floorplan check (scripts/check_floorplan.py), the SLVT-share script, the clock-tree script, the scan shift
-simulation and the four-state reset check were each seen failing on a bad input by their authors; the cases are in
-the layout and sign-off records and in tools/checks.mk (``scan-shift-broken``, ``xcheck-broken``). The equivalence
+The scan shift simulation and the four-state reset check have targets that must fail (``scan-shift-broken`` and
+``xcheck-broken`` in tools/checks.mk). The floorplan check, the SLVT share, the scan chain length check, the view QA
+and the zero-branch proof are each planted with a fault under [[fault]] in signoff/zumaia_hge.toml, which sign-off's
+faults check runs (19 of 19 caught in run release-1.0). The clock-tree script has no planted fault. The equivalence
 job gave exit 2 (no answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
 
-A clean clone ran .ci/run in 481 s on this machine (CI=true, 8 threads), and passed.
+A clean clone of commit 72dd03d ran .ci/run in 625 s on this machine (CI=true, 8 threads, beside a whole sign-off
+run), and passed.

@@ -8,7 +8,7 @@ zumaia_hge,exceptions,8
 zumaia_hge,hold_slack_ns,0.009073
 zumaia_hge,max_delays_ns,1
 zumaia_hge,period_ns,1
-zumaia_hge,power_mw,59.0221
+zumaia_hge,power_mw,59.1385
 zumaia_hge,setup_slack_ns,0.034151
 zumaia_hge,synth_cells,64865
 zumaia_hge,timed_endpoints,66930
