@@ -2,7 +2,8 @@ layout-1: from the first floorplan to the routed macro
 ======================================================
 
 Placement (commit b33a7da). Eight runs took the netlist of 64,874 cells from the floorplan to detailed placement,
-each at SS with scan flops, clock gates, 5% derates and 30 ps uncertainty. Setup and hold are in ps.
+each at SS with scan flops, clock gates, 5% derates and 30 ps uncertainty. Setup and hold are in ps. Runs 2, 5
+and 6 have no row, because no figure of theirs was kept in this record.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,9 @@ register that the chains will carry.
 
 Both exceed the planned 50,300 cells at LANES = 4. Flat synthesis leaves no module names on the combinational cells,
 so the counts by unit below come from each unit synthesized alone with the same libraries and period (registers
-kept), one synthesis run for each unit, and are estimates of their share of the whole.
+kept), one synthesis run for each unit, and are estimates of their share of the whole. No make target repeats
+these runs; the counting run of ``make synth`` (build/synth/units.rpt) took their place for the specification's
+table.
 
 .. list-table::
    :header-rows: 1
