@@ -121,3 +121,71 @@ check-views:
 	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def \
 	  --flat $(VIEWQA_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEWQA_DIR)/check_views.log; \
 	status=$$?; grep -v '^ok' $(VIEWQA_DIR)/check_views.log; exit $$status
+
+# unit benches under tests/unit
+UNIT_DIR ?= $(BUILD)/unit
+UNIT_CASE ?= workload
+UNIT_VECTORS := $(UNIT_DIR)/core/cases/$(UNIT_CASE)/config.hex $(UNIT_DIR)/sampler/vectors.hex \
+	$(UNIT_DIR)/score/stimulus.hex $(UNIT_DIR)/fma/vectors.hex $(UNIT_DIR)/solver/vectors.hex
+
+.PHONY: unit-benches
+
+# The core bench reads its case from tests/cases, so the model writes the case
+# again into build/ only to hold the committed files to it.
+$(UNIT_DIR)/core/cases/$(UNIT_CASE)/config.hex: $(wildcard model/*.py)
+	mkdir -p $(UNIT_DIR)/core/cases
+	python3 -c 'import pathlib, sys; sys.path.insert(0, "model"); import gen_cases; \
+	  gen_cases.CASES = pathlib.Path(sys.argv[1]); gen_cases.main(sys.argv[2:])' \
+	  $(UNIT_DIR)/core/cases $(UNIT_CASE) > $(UNIT_DIR)/core/cases.log
+
+$(UNIT_DIR)/sampler/vectors.hex: tests/unit/front/sampler_vectors.py $(wildcard model/*.py)
+	mkdir -p $(@D)
+	python3 $< $@
+
+$(UNIT_DIR)/score/stimulus.hex: tests/unit/score/gen_vectors.py $(wildcard model/*.py)
+	mkdir -p $(@D)
+	python3 $< $(@D) > $(@D)/vectors.log
+
+$(UNIT_DIR)/fma/vectors.hex: tests/unit/solver/fma_vectors.py $(wildcard model/*.py)
+	mkdir -p $(@D)
+	python3 $< $@
+
+$(UNIT_DIR)/solver/vectors.hex: tests/unit/solver/solver_vectors.py $(wildcard model/*.py)
+	mkdir -p $(@D)
+	python3 $< $@ > $(@D)/vectors.log
+
+# name, file list, top, plusargs, pass line, figures
+define unit_bench
+	mkdir -p $(UNIT_DIR)/$(1); \
+	start=$$(date +%s.%N); \
+	$(SIMULATOR) sim $(2) --top $(3) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $(4) > $(UNIT_DIR)/$(1)/sim.log 2>&1; \
+	code=$$?; \
+	seconds=$$(echo $$start $$(date +%s.%N) | awk '{printf "%.2f", $$2 - $$1}'); \
+	if test $$code -eq 0 && grep -q '^$(5)' $(UNIT_DIR)/$(1)/sim.log; then result=pass; else result=FAIL; status=1; fi; \
+	printf '%-11s %-5s %6s s\n' $(1) $$result $$seconds >> $(UNIT_DIR)/summary.txt; \
+	echo "$(1): $$result, $$seconds s"; \
+	grep -E '$(6)|FAIL|ERROR|FATAL|rror' $(UNIT_DIR)/$(1)/sim.log | head -20;
+endef
+
+# Vectors that are already in place are kept, so that a damaged copy under
+# another UNIT_DIR is run as it stands. Every bench runs, and the target fails
+# at the end if any bench failed or printed no pass line.
+unit-benches:
+	@mkdir -p $(UNIT_DIR); \
+	rm -f $(UNIT_DIR)/summary.txt; \
+	status=0; \
+	$(MAKE) --no-print-directory -k $(UNIT_VECTORS) || status=1; \
+	diff -r $(UNIT_DIR)/core/cases/$(UNIT_CASE) tests/cases/$(UNIT_CASE) > $(UNIT_DIR)/core/cases.diff 2>&1 \
+	  || { echo "unit-benches: tests/cases/$(UNIT_CASE) differs from the model's case"; status=1; }; \
+	$(call unit_bench,core,-f tests/unit/ctrl/core.f,tb_core,+case=$(UNIT_CASE),BENCH PASS,lane_rate over) \
+	$(call unit_bench,gather,-f tests/unit/front/gather.f,tb_gather,,TEST PASS,^gather:) \
+	$(call unit_bench,ingest,-f tests/unit/front/ingest.f,tb_ingest,,TEST PASS,^ingest:) \
+	$(call unit_bench,match_bank,-f tests/unit/front/match_bank.f,tb_match_bank,,TEST PASS,^bank:) \
+	$(call unit_bench,sampler,-f tests/unit/front/sampler.f,tb_sampler,+vectors=$(UNIT_DIR)/sampler/vectors.hex,TEST PASS,^sampler:) \
+	$(call unit_bench,port,-f tests/unit/port/port.f,port_tb,,BENCH PASS,^accesses|^latency) \
+	$(call unit_bench,score,-F tests/unit/score/score.f,tb_score,+vectors=$(UNIT_DIR)/score,PASS: ,^PASS:) \
+	$(call unit_bench,fma,-F tests/unit/solver/fma.f,tb_fma,+vectors=$(UNIT_DIR)/fma/vectors.hex,TEST PASS,vectors$$) \
+	$(call unit_bench,solver,-F tests/unit/solver/solver.f,tb_solver,+vectors=$(UNIT_DIR)/solver/vectors.hex,TEST PASS,cycles) \
+	cat $(UNIT_DIR)/summary.txt; \
+	exit $$status
