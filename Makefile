@@ -161,6 +161,7 @@ clean:
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) check-f2q
+	$(MAKE) unit-benches
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
