@@ -30,5 +30,5 @@ and the zero-branch proof are each planted with a fault under [[fault]] in signo
 faults check runs (19 of 19 caught in run release-1.0). The clock-tree script has no planted fault. The equivalence
 job gave exit 2 (no answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
 
-A clean clone of commit 72dd03d ran .ci/run in 625 s on this machine (CI=true, 8 threads, beside a whole sign-off
-run), and passed.
+A clean clone of commit 08bce84 ran .ci/run in 445 s on this machine (CI=true, 8 threads), and passed. One of
+commit 72dd03d had taken 625 s beside a whole sign-off run.
