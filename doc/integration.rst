@@ -511,11 +511,12 @@ Assertion. Each reset may be asserted at any time, asynchronously to both clocks
 ``result_tvalid`` go low as soon as ``core_rst_n`` is low, and ``reg_ack`` as soon as ``reg_rst_n`` is low, through
 one gate each. No port accepts a transfer while the logic behind it is in reset.
 
-Minimum length. Each reset must stay low for at least 20 ns with both clocks running, which is 20 ``core_clk`` and
-5 ``reg_clk`` cycles. Every flop other than the synchronizers has a synchronous reset, because the ASAP7 scan flop has
-no asynchronous reset, so the reset must be held while the clocks run. The length follows from the register port
-crossing, whose toggle flops are each cleared only at an edge of their own clock. The specification, section Minimum
-reset length, derives it.
+Minimum length. Each reset must stay low for at least 20 ns with both clocks running, and over at least five rising
+edges of each clock, which at the clocks' own periods is 20 ``core_clk`` and 5 ``reg_clk`` cycles. After that
+``core_clk`` may stop across the release, for example while a PLL locks. Every flop other than the synchronizers has a
+synchronous reset, because the ASAP7 scan flop has no asynchronous reset, so the reset must be held while the clocks
+run. The length follows from the register port crossing, whose toggle flops are each cleared only at an edge of their
+own clock. The specification, section Minimum reset length, derives it.
 
 Release. Each reset is released through a two-flop synchronizer in its own domain, and is also synchronized into the
 other domain, where it asserts at once and releases two edges of that domain's clock after the reset pin rises. The

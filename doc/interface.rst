@@ -42,7 +42,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz at most. It may run slower, and may stop low and start again.
    * - ``core_rst_n``
      - in
      - 1
@@ -52,7 +52,7 @@ Ports
      - in
      - 1
      -
-     - Register port clock, 250 MHz, asynchronous to ``core_clk``.
+     - Register port clock, 250 MHz at most, asynchronous to ``core_clk``.
    * - ``reg_rst_n``
      - in
      - 1
@@ -259,8 +259,9 @@ Every address is acknowledged, including unmapped ones. ID_STATUS is answered in
 ``reg_ack`` rises at the second rising edge of ``reg_clk`` at which ``reg_req`` is high. Every other address is answered
 by the core. The request crosses to ``core_clk`` as a toggle with the address and write data held stable, and the
 completion returns the same way with the read data. When the core answers within two ``core_clk`` cycles of receiving
-the access, ``reg_ack`` rises at the fifth ``reg_clk`` edge after the edge that first samples ``reg_req`` high. A slower
-answer from the core adds its own delay, so the host should wait for ``reg_ack`` without a time limit. ``reg_ack`` falls
+the access, ``reg_ack`` rises at the clocks' own periods at the fifth ``reg_clk`` edge after the edge that first samples
+``reg_req`` high. Section First cycles after a reset gives the edges for any ratio of the clocks. A slower answer from
+the core adds its own delay, so the host should wait for ``reg_ack`` without a time limit. ``reg_ack`` falls
 at the second ``reg_clk`` edge after ``reg_req`` falls.
 
 Register map
@@ -456,7 +457,9 @@ is also brought into the other clock domain, asserting there at once and releasi
 clock. Every flop other than those of the synchronizers is reset synchronously, so the reset must be held while the
 clocks run.
 
-Each reset must stay low for at least 20 ns with both clocks running, which is 20 ``core_clk`` and 5 ``reg_clk`` cycles.
+Each reset must stay low for at least 20 ns with both clocks running, and over at least five rising edges of each
+clock. At the clocks' own periods the 20 ns give 20 ``core_clk`` and 5 ``reg_clk`` edges. Once that is met, ``core_clk``
+may stop and start again before or after the release.
 
 .. list-table::
    :header-rows: 1
@@ -491,17 +494,37 @@ domains. The next section gives the exact edges.
 First cycles after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core access starts at the ``reg_clk`` edge after the one that first samples ``reg_req`` high, and not before
-CORE_READY is 1 in the ``reg_clk`` domain. The core performs it at the fourth ``core_clk`` edge after the start edge. A
-read returns the value held just before that edge, and a write takes effect at it. For every address but the
-schedule, ``reg_ack`` then rises at the fourth ``reg_clk`` edge after the start edge. A write that sets CTRL.ENABLE
-while the ingest is idle raises ``match_tready`` at the sixth ``core_clk`` edge after the start edge, so the first beat
-can be taken at the seventh.
+The rules of this section hold for any periods of the two clocks within their limits, and with ``core_clk`` stopped
+across a release. Edges are rising edges, and an edge counted after an event is the first one later than the event.
 
-The table counts the edges of ``reg_clk`` from the release, the first edge after it being edge 1, for an access whose
-``reg_req`` is raised before edge 1. The counts hold when the release and the edges of the two clocks are apart by
-more than the setup and hold time of a flop. A release or a crossing that falls within that window can take one edge
-more.
+A core access starts at the ``reg_clk`` edge after the one that first samples ``reg_req`` high, and not before
+CORE_READY is 1 in the ``reg_clk`` domain. CORE_READY rises at the second ``reg_clk`` edge after ``core_rst_n`` rises.
+The core takes the access in at the first ``core_clk`` edge after the start edge, but not before the third ``core_clk``
+edge after ``core_rst_n`` rises, nor before the third ``core_clk`` edge after ``reg_rst_n`` rises. The core leaves reset
+at the second ``core_clk`` edge after ``core_rst_n`` rises, the copy of ``reg_rst_n`` in the ``core_clk`` domain is
+released at the second edge after ``reg_rst_n`` rises, and the core side of the crossing samples the request from the
+next edge on.
+
+The core performs the access at the third ``core_clk`` edge after the edge that takes it in. A read returns the value
+held just before that edge, and a write takes effect at it. For every address but the schedule, the core answers at
+the next ``core_clk`` edge, and ``reg_ack`` rises at the third ``reg_clk`` edge after that answer. A write that sets
+CTRL.ENABLE while the ingest is idle raises ``match_tready`` at the second ``core_clk`` edge after the one that performs
+it, so the first beat can be taken at the third.
+
+At the clocks' own periods the core takes an access in at the first ``core_clk`` edge after the start edge. It performs
+the access at the fourth ``core_clk`` edge after the start edge, and ``reg_ack`` rises at the fourth ``reg_clk`` edge
+after it. When ``core_clk`` is slower than ``reg_clk``, or stopped while ``core_rst_n`` is released, an access can start
+before the third ``core_clk`` edge after the release and wait for it. The core then takes the access in at the third ``core_clk`` edge after
+``core_rst_n`` rises and performs it at the sixth, and ``reg_ack`` rises at the third ``reg_clk`` edge after the
+seventh. An ENABLE write that waited raises ``match_tready`` at the eighth ``core_clk`` edge after the release, and the
+first beat is taken at the ninth. When ``reg_rst_n`` is released within the same ``core_clk`` cycle as ``core_rst_n``,
+or later, its copy sets the edges in the same way.
+
+The counts hold when the release and the edges of the two clocks are apart by more than the setup and hold time of a
+flop. A release or a crossing that falls within that window can take one edge more.
+
+The table gives the ``reg_clk`` edges at the clocks' own periods, counted from the release, the first edge after it
+being edge 1, for an access whose ``reg_req`` is raised before edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +548,9 @@ more.
      - edge 8
      - as for ``core_rst_n`` alone, with the ENABLE write starting at edge 4.
 
-The core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. No port shows that edge, because
-``match_tready`` stays low until CTRL.ENABLE is written and no access reaches the core before the third ``reg_clk``
-edge. Counted in ``core_clk`` cycles at the nominal periods, the first beat after a core reset, with the ENABLE write
-raised at once, is taken 15 to 19 edges after the release, and the first core register access is acknowledged 24 to
-28 ns after it. The spread is the phase of ``reg_clk``, which is asynchronous to ``core_clk``.
+At the clocks' own periods no port shows the edge at which the core leaves reset, because ``match_tready`` stays low
+until CTRL.ENABLE is written and no access reaches the core before the third ``reg_clk`` edge. Counted in ``core_clk``
+cycles, the first beat after a core reset, with the ENABLE write raised at once, is taken 15 to 19 edges after the
+release, and the first core register access is acknowledged 24 to 28 ns after it. The spread is the phase of
+``reg_clk``, which is asynchronous to ``core_clk``. With ``core_clk`` slower than ``reg_clk`` or stopped across the
+release, the access waits for the core, and both ``reg_ack`` and ``match_tready`` follow the core's own release.

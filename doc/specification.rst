@@ -891,8 +891,8 @@ The effect of each reset on the ports and on pending register accesses is specif
 Minimum reset length
 --------------------
 
-Each reset must stay low for at least 20 ns with both clocks running, that is 20 ``core_clk`` and 5 ``reg_clk``
-cycles. The length follows from the crossing. Either reset clears the request and completion toggles and their
+Each reset must stay low for at least 20 ns with both clocks running, and over at least five rising edges of each
+clock. At the clocks' own periods that is 20 ``core_clk`` and 5 ``reg_clk`` cycles. The length follows from the crossing. Either reset clears the request and completion toggles and their
 synchronizers on both sides, and each side releases two edges of its own clock after the reset rises, the core side
 within about 2 ns. Each toggle flop is cleared only at an edge of its own clock. If a reset ended before every toggle
 flop had seen such an edge, the side that releases first could find a stale toggle and take a phantom request or
@@ -902,7 +902,9 @@ to spare, which takes up to two periods (8 ns) from an arbitrary start phase.
 Every other flop needs fewer edges. The reset synchronizers assert at once, a synchronous reset acts at the first edge,
 and a clock gate passes its edge after one low phase of its clock. The 20 ns give five ``reg_clk`` edges and twenty
 ``core_clk`` edges. This is more than twice the length that the crossing needs, and the control flops of the core are
-all cleared at the first of those edges.
+all cleared at the first of those edges. A clock slower than its limit gives fewer edges in 20 ns, so the reset must
+also span five edges of each clock. After that ``core_clk`` may stop, and the crossing still clears, because the core
+side stays in reset until its own synchronizer releases at the second ``core_clk`` edge after the release.
 
 Clocks and modes
 ================
