@@ -110,7 +110,8 @@ endef
 
 # The views are taken as they stand, so that a damaged copy is checked and not
 # rebuilt; make views writes them. The constraints of each mode are read back on
-# the netlist, and the script holds their logs too.
+# the netlist and the abstract on the kit's technology LEF, and the script holds
+# their logs too.
 check-views:
 	mkdir -p $(VIEWQA_DIR)
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_timing,$(corner))) \
@@ -118,6 +119,8 @@ check-views:
 	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc timeout $(VIEWQA_TIMEOUT) \
 	  $(LAYOUT_TOOL) -threads $(VIEWQA_THREADS) -exit scripts/view_sdc.tcl > $(VIEWQA_DIR)/sdc_$$mode.log 2>&1; \
 	done; \
+	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef timeout $(VIEWQA_TIMEOUT) $(LAYOUT_TOOL) -threads $(VIEWQA_THREADS) -exit \
+	  scripts/view_lef.tcl > $(VIEWQA_DIR)/lef.log 2>&1; \
 	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def \
 	  --flat $(VIEWQA_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEWQA_DIR)/check_views.log; \
 	status=$$?; grep -v '^ok' $(VIEWQA_DIR)/check_views.log; exit $$status
