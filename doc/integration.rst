@@ -59,17 +59,39 @@ northeast corner. The pin map is given for the same orientation.
    * - notch
      - 95.04 × 87.48 µm, from the inner corner (142.02, 106.92) to the northeast corner (237.06, 194.40)
    * - area of the L
-     - 37,770 µm\ :sup:`2`
+     - 37,770.36 µm\ :sup:`2`
    * - core margin
      - 2.16 µm inside every edge, notch edges included
 
 The macro has no cell, wire or pin in the notch. The two notch edges are the north arm's east face (x = 142.02 µm,
 y from 106.92 to 194.40 µm) and the east arm's north face (y = 106.92 µm, x from 142.02 to 237.06 µm). The match
-stream pins lie on them near the inner corner, so the descriptor buffer and the matcher's stream registers should be
-placed against these faces. The M9 supply straps over the east arm end at y = 105.92 µm, 1 µm below the notch.
+stream pins lie on them near the inner corner, so the descriptor buffer should be placed against these faces. The M9
+supply straps over the east arm end at y = 105.92 µm, 1 µm below the notch.
 
 Signals inside the macro are routed on M2 to M7, and M8 and M9 carry its supply mesh over the whole L, so the parent
-should route no signal over the macro. The parent reaches the macro's supplies on M9 (section `Power`_).
+should route no signal over the macro. The abstract obstructs M1 to M9 over the whole L except at the pins, and
+leaves the notch free on every layer (section `Views`_). The parent reaches the macro's supplies on M9 (section
+`Power`_).
+
+Placement in the notch. A LEF macro is a rectangle, and the kit's technology LEF defines no OVERLAP layer that could
+carry the L, so placers take the macro for its bounding box. Routers take its obstructions, which leave the notch
+open. In OpenROAD the descriptor buffer is therefore placed as a fixed instance, with
+``place_inst -name u_buffer -location {x y} -orientation R0 -status FIRM``, with ``setLocation`` and
+``setPlacementStatus FIRM`` on its ``dbInst``, or as FIXED in the COMPONENTS of a DEF. ``place_macro`` refuses the
+place with MPL-0041 (overlap with the macro). ``check_placement`` accepts a macro inside the bounding box, but reports
+a standard cell there as an overlap with the macro (DPL-0005), and ``detailed_placement`` moves such a cell out of the
+bounding box. With these tools the parent's logic beside the notch pins must therefore lie inside the buffer or
+outside the bounding box.
+
+Routing in the notch. The global and detailed routers route over the notch on every layer and reach the notch pins
+on their own layers, M4 on the north arm's east face and M5 on the east arm's north face, from the notch side. A net
+between cells west and east of the macro is routed around the L.
+
+These steps were run in OpenROAD 26Q2 on a trial parent, which is not one of the project's checks. The die was
+400 × 300 µm, with the macro at (17.28, 17.28) µm, a multiple of 8.64 µm that keeps its pins on the kit's track grid.
+An 80 × 70 µm block in the notch had four M4 pins wired to ``match_tdata[0:3]`` through standard cells and four M5
+pins wired to ``match_tdata[32:35]``, and signals were routed on M2 to M7. Global routing finished without overflow
+and detailed routing with no violation, and no parent wire lay over the L beyond the pin openings.
 
 Pins
 ----
@@ -733,10 +755,11 @@ Views
 -----
 
 The macro is handed over as an abstract LEF, Liberty timing models at SS and FF, the routed netlist, SPEF at SS and
-FF, an SDC for each mode and the GDS. ``make views`` writes them from the routed database into build/views/, each
-timing model in a session with one corner loaded and from an SDC without the input driving cells, which the writer
-would count into every arc. ``make check-views`` holds them to the routed DEF and to flat timing of the routed netlist
-with its SPEF at each corner (``scripts/check_views.py``). The LEF, the two models and the two SDC files are
+FF, an SDC for each mode and the GDS. ``make views`` writes them from the routed database into build/views/, the
+abstract from the routed DEF (``scripts/abstract_lef.py``), and each timing model in a session with one corner loaded
+and from an SDC without the input driving cells, which the writer would count into every arc. ``make check-views``
+holds them to the routed DEF and to flat timing of the routed netlist with its SPEF at each corner
+(``scripts/check_views.py``). The LEF, the two models and the two SDC files are
 committed under views/, and sign-off compares them with those just built. The netlist, SPEF and GDS are not
 committed; the release record lists their sizes and SHA-256 checksums from build/views/checksums.txt.
 
@@ -750,18 +773,18 @@ committed; the release record lists their sizes and SHA-256 checksums from build
      - Left out
    * - Abstract
      - views/zumaia_hge.lef
-     - SIZE 237.06 × 194.40 µm, class BLOCK. 264 signal pins at their DEF places (114 on M4, 150 on M5), VDD and VSS
-       on the M9 straps. Obstructions on every layer cover the notch.
-     - The L itself, since a LEF macro is a rectangle: a parent that places the descriptor buffer in the notch takes
-       the outline from this document or the DEF. No antenna data.
+     - SIZE 237.06 × 194.40 µm, class BLOCK. 264 signal pins at their DEF places (114 on M4, 150 on M5), VDD
+       (USE POWER) and VSS (USE GROUND) on their eleven M9 straps each. Obstructions on M1 to M9 cover the L except
+       at the pins. The notch is free on every layer.
+     - The L as a shape, since a LEF macro is a rectangle (section `Outline`_). Device, cut and Pad layers, antenna
+       data.
    * - Timing models
      - views/zumaia_hge_SS.lib (0.63 V, 100 C), views/zumaia_hge_FF.lib (0.77 V, 0 C)
      - Mode func. Setup and hold of each input against its clock, clock to output early and late, insertion delay
        minimum and maximum, pulse width and period limits. Setup and hold include the macro's 5% derate; the delays
        do not, so the parent applies its own OCV to them. An output's tables count its pin capacitance, the macro's
-       own net, into the load.
-     - Mode shift, internal paths and the reset bound (section Resets). The ``area`` is that of the cells
-       (18,208 µm\ :sup:`2`), not the outline.
+       own net, into the load. The area of the L as ``area``.
+     - Mode shift, internal paths and the reset bound (section Resets).
    * - Constraints
      - views/zumaia_hge_func.sdc, views/zumaia_hge_shift.sdc
      - Each mode's constraints in ps and fF, clocks propagated, port delays referred to the register nearest the mean
@@ -779,6 +802,22 @@ committed; the release record lists their sizes and SHA-256 checksums from build
      - build/views/zumaia_hge.gds
      - Merged GDS, written without time stamps.
      - The SRAMs' contents, since the kit's memories are empty cells.
+
+Abstract. Each routing layer that the macro uses is obstructed over the L less one opening for each pin shape on
+that layer. A signal pin's opening runs from the pin out to the die edge that it faces, and stands off the pin and
+that path by the widest spacing of the layer in the kit's technology LEF, 0.072 µm on M4 and M5. That LEF sets
+USEMINSPACING OBS OFF, so a router spaces its wires from the obstructions as from wide metal. A wire therefore reaches
+a signal pin on the pin's own layer from outside the outline, and has room to land on it. Each M9 strap is opened by
+1.0 µm, the widest M9 spacing, on every side, and is reached from above or along the strap. The obstructions are 306
+rectangles (two for each layer without pins). ``make check-views`` holds the abstract to the DEF: the pins, no
+obstruction in the notch or outside the L on any layer, no device layer, every layer that the DEF routes on covered
+up to exactly these openings, and the file read back on the technology LEF alone without a warning.
+
+Area. The models give as ``area`` the area of the L, 37,770.36 µm\ :sup:`2`, which the views step computes from the die
+outline of the routed database. A parent that sums its floorplan from the macros' Liberty areas places the descriptor
+buffer in the notch and counts the buffer's own area, so the bounding box (46,084.46 µm\ :sup:`2`) would count the notch
+(8,314.10 µm\ :sup:`2`) twice. A parent that leaves the notch empty must add it. The macro's cells, as the model writer
+sums them, take 18,208 µm\ :sup:`2`, 48% of the L.
 
 Every arc of both models agrees with flat timing within 5 ps at one point of its table (40 ps slew at each input,
 2.88 fF plus the pin's own capacitance at each output). The largest difference is 3.7 ps, on the setup of inputs

@@ -28,10 +28,10 @@ foreach macro $::env(MACROS) {
 read_db $::env(LAYOUT_DIR)/final.odb
 set clock_tree_built 1
 
-# abstract and netlist
-# Taps, fillers and decaps carry no logic and are left out of the netlist.
-if {$step eq "abstract"} {
-    write_abstract_lef $views/$design.lef
+# netlist
+# Taps, fillers and decaps carry no logic and are left out of the netlist. The
+# abstract is written from the routed DEF by scripts/abstract_lef.py.
+if {$step eq "netlist"} {
     set physical {}
     foreach vt {R L SL} {
         foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -65,3 +65,28 @@ read_sdc $views/timing_model.sdc
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${design}_$tag $views/${design}_$tag.lib
+
+# block area
+# The writer gives the cells' area. A parent sums its floorplan from the macros'
+# areas and places the descriptor buffer in the notch, so the model carries the
+# area of the L.
+set outline [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+set twice 0
+foreach corner $outline next [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+    lassign $corner x1 y1
+    lassign $next x2 y2
+    set twice [expr {$twice + $x1 * $y2 - $x2 * $y1}]
+}
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set area [format %.4f [expr {abs($twice) / 2.0 / $micron / $micron}]]
+set model $views/${design}_$tag.lib
+set handle [open $model]
+set text [read $handle]
+close $handle
+if {[regexp -all {\n +area : [0-9.]+;} $text] != 1 || ![regsub {(\n +area : )[0-9.]+;} $text "\\1$area;" text]} {
+    error "views: $model does not hold exactly one area"
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+puts "views: area of $design set to the outline's $area um2"

@@ -363,9 +363,23 @@ def read_lef(path, design):
     return macro
 
 
-def routing_layers(platform):
+def tech_layers(platform):
+    """Each layer of the kit's technology LEF with its type and, for a routing layer, its widest spacing in nm."""
     with open(f"{platform}/lef/asap7_tech_1x_201209.lef") as handle:
-        return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE ROUTING", handle.read(), re.M)
+        text = re.sub(r'"[^"]*"', '""', re.sub(r"#[^\n]*", "", handle.read()))
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", text, re.M | re.S):
+        kind = re.search(r"^\s*TYPE (\w+)\s*;", body, re.M)
+        spacings = [float(value) for value in re.findall(r"^\s*SPACING ([0-9.]+)", body, re.M)]
+        for table in re.findall(r"SPACINGTABLE\s+PARALLELRUNLENGTH(.*?);", body, re.S):
+            rows = table.split("WIDTH")
+            columns = len(rows[0].split())
+            spacings += [float(value) for row in rows[1:] for value in row.split()[1:1 + columns]]
+        layers[name] = {"type": kind.group(1) if kind else None,
+                        "clearance": round(max(spacings) * 1000) if spacings else None}
+    if not any(layer["type"] == "ROUTING" for layer in layers.values()):
+        raise Unreadable(f"{platform}/lef/asap7_tech_1x_201209.lef defines no routing layer")
+    return layers
 
 
 # def
@@ -402,7 +416,8 @@ def read_def(path):
             shapes.append((layer, (xs[0] / scale, ys[0] / scale, xs[1] / scale, ys[1] / scale)))
         pins[head.group(1)] = {"direction": direction.group(1), "use": use.group(1) if use else "SIGNAL",
                                "shapes": shapes}
-    return points, pins
+    routed = set(re.findall(r"(?:\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)|\bNEW) (\w+)", text))
+    return points, pins, routed
 
 
 def orient(x, y, orientation):
@@ -429,18 +444,69 @@ def notch_cells(polygon):
     return cells
 
 
-def covered(cell, rects):
-    left, bottom, right, top = cell
-    clipped = [(max(a, left), max(b, bottom), min(c, right), min(d, top))
-               for a, b, c, d in rects if a < right and c > left and b < top and d > bottom]
-    xs = sorted({left, right} | {r[0] for r in clipped} | {r[2] for r in clipped})
-    ys = sorted({bottom, top} | {r[1] for r in clipped} | {r[3] for r in clipped})
-    for x1, x2 in zip(xs, xs[1:]):
-        for y1, y2 in zip(ys, ys[1:]):
-            x, y = (x1 + x2) / 2, (y1 + y2) / 2
-            if not any(a <= x <= c and b <= y <= d for a, b, c, d in clipped):
-                return False
-    return True
+def nanometres(rect):
+    return tuple(round(value * 1000) for value in rect)
+
+
+def outline_rects(polygon):
+    """The polygon in rectangles, in nm, one for each cell of its own grid that lies inside."""
+    cells = []
+    xs = sorted({x for x, _ in polygon})
+    ys = sorted({y for _, y in polygon})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if inside(polygon, (left + right) / 2, (bottom + top) / 2):
+                cells.append(nanometres((left, bottom, right, top)))
+    return cells
+
+
+def access(rect, use, edges, clearance):
+    """The opening that a pin needs in the cover of its layer, in nm: for a signal pin, its shape drawn out to the
+    outline edge that it faces, and for a supply its shape, either grown by the layer's widest spacing."""
+    left, bottom, right, top = rect
+    reach = rect
+    if use == "SIGNAL":
+        nearest = None
+        for (x1, y1), (x2, y2) in edges:
+            if x1 == x2 and min(y1, y2) <= bottom and top <= max(y1, y2):
+                candidate = (min(abs(x1 - left), abs(x1 - right)), (min(left, x1), bottom, max(right, x1), top))
+            elif y1 == y2 and min(x1, x2) <= left and right <= max(x1, x2):
+                candidate = (min(abs(y1 - bottom), abs(y1 - top)), (left, min(bottom, y1), right, max(top, y1)))
+            else:
+                continue
+            if nearest is None or candidate[0] < nearest[0]:
+                nearest = candidate
+        reach = nearest[1] if nearest else rect
+    return (reach[0] - clearance, reach[1] - clearance, reach[2] + clearance, reach[3] + clearance)
+
+
+def paint(rects, xs, ys):
+    column = {x: i for i, x in enumerate(xs)}
+    row = {y: i for i, y in enumerate(ys)}
+    grid = [bytearray(len(xs) - 1) for _ in ys[1:]]
+    for left, bottom, right, top in rects:
+        for line in grid[row[bottom]:row[top]]:
+            line[column[left]:column[right]] = b"\x01" * (column[right] - column[left])
+    return grid
+
+
+def cover_faults(region, openings, cover):
+    """Area in um2 and one example of the region less the openings that the cover leaves bare, and the same of the
+    openings inside the region that the cover obstructs; all rectangles in nm."""
+    xs = sorted({r[0] for r in region + openings + cover} | {r[2] for r in region + openings + cover})
+    ys = sorted({r[1] for r in region + openings + cover} | {r[3] for r in region + openings + cover})
+    inner, opened, held = paint(region, xs, ys), paint(openings, xs, ys), paint(cover, xs, ys)
+    faults = {"bare": [0, None], "obstructed": [0, None]}
+    for j, (y1, y2) in enumerate(zip(ys, ys[1:])):
+        for i, (x1, x2) in enumerate(zip(xs, xs[1:])):
+            if not inner[j][i]:
+                continue
+            kind = "obstructed" if opened[j][i] and held[j][i] else "bare" if not opened[j][i] and not held[j][i] \
+                else None
+            if kind:
+                faults[kind][0] += (x2 - x1) * (y2 - y1) / 1e6
+                faults[kind][1] = faults[kind][1] or (x1 / 1000, y1 / 1000, x2 / 1000, y2 / 1000)
+    return faults
 
 
 def netlist_ports(path, design):
@@ -551,10 +617,15 @@ if present[os.path.join(arguments.views, "checksums.txt")]:
 layout = {}
 
 
+def outline():
+    polygon, def_pins, routed = read_def(arguments.def_file)
+    layout.update(polygon=polygon, def_pins=def_pins, routed=routed)
+
+
 def abstract():
-    polygon, def_pins = read_def(arguments.def_file)
+    polygon, def_pins, routed = layout["polygon"], layout["def_pins"], layout["routed"]
     macro = read_lef(lef_path, arguments.design)
-    layout.update(macro=macro, def_pins=def_pins)
+    layout.update(macro=macro)
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
     width, height = max(xs) - min(xs), max(ys) - min(ys)
@@ -567,14 +638,50 @@ def abstract():
 
     cells = notch_cells(polygon)
     check(len(polygon) > 4 and cells, f"lef outline: the die is a polygon of {len(polygon)} corners with a notch")
-    for layer in routing_layers(arguments.platform):
-        rects = macro["obstructions"].get(layer, [])
-        bare = [cell for cell in cells if not covered(cell, rects)]
-        check(not bare, f"lef outline: obstructions on {layer} cover the notch",
-              " ".join(f"{c[0]:g} {c[1]:g} {c[2]:g} {c[3]:g} bare" for c in bare[:2]))
+    box = nanometres((min(xs), min(ys), max(xs), max(ys)))
+    notch = [nanometres(cell) for cell in cells]
+    astray = []
+    for layer, rects in macro["obstructions"].items():
+        for a, b, c, d in map(nanometres, rects):
+            if a < box[0] or b < box[1] or c > box[2] or d > box[3] \
+                    or any(a < cell[2] and c > cell[0] and b < cell[3] and d > cell[1] for cell in notch):
+                astray.append(f"{layer} {a / 1000:g} {b / 1000:g} {c / 1000:g} {d / 1000:g}")
+    check(not astray, "lef outline: no obstruction in the notch or outside the L, on any layer",
+          f"{len(astray)} such as {'; '.join(astray[:2])}")
     stray = [name for name, pin in macro["pins"].items() for _, (a, b, c, d) in pin["shapes"]
              if any(a < cell[2] and c > cell[0] and b < cell[3] and d > cell[1] for cell in cells)]
     check(not stray, "lef outline: no pin shape in the notch", " ".join(stray[:3]))
+
+    # cover of the L
+    layers = tech_layers(arguments.platform)
+    named = set(macro["obstructions"]) | {layer for pin in macro["pins"].values() for layer, _ in pin["shapes"]}
+    unknown = sorted(named - set(layers))
+    check(not unknown, "lef layers: every layer is defined in the kit's technology LEF", " ".join(unknown))
+    device = sorted(name for name in named if name in layers and layers[name]["type"] not in ("ROUTING", "CUT"))
+    check(not device, "lef layers: no device layer (well, implant, Active, Gate)", " ".join(device))
+    used = [name for name, layer in layers.items() if layer["type"] == "ROUTING" and name in routed]
+    check(used, f"lef cover: the DEF routes on {' '.join(used) or 'no layer of the kit'}")
+    idle = sorted(set(macro["obstructions"]) - set(used))
+    check(not idle, "lef cover: obstructions only on the layers that the block routes on", " ".join(idle))
+
+    region = outline_rects(polygon)
+    edges = [(tuple(round(v * 1000) for v in start), tuple(round(v * 1000) for v in end))
+             for start, end in zip(polygon, polygon[1:] + polygon[:1])]
+    for layer in used:
+        if layers[layer]["clearance"] is None:
+            raise Unreadable(f"the technology LEF gives {layer} no spacing")
+        openings = [access(nanometres(rect), pin["use"], edges, layers[layer]["clearance"])
+                    for pin in macro["pins"].values() for name, rect in pin["shapes"] if name == layer]
+        faults = cover_faults(region, openings, [nanometres(rect) for rect in macro["obstructions"].get(layer, [])])
+        area, example = faults["bare"]
+        check(example is None, f"lef cover: obstructions on {layer} cover the L"
+                               + (f" but for {len(openings)} pin openings" if openings else ""),
+              f"{area:.4f} um2 bare, such as {' '.join(f'{v:g}' for v in example or ())}")
+        if openings:
+            area, example = faults["obstructed"]
+            check(example is None, f"lef cover: {len(openings)} pin openings on {layer} free of obstructions, "
+                                   f"{layers[layer]['clearance'] / 1000:g} um around each pin",
+                  f"{area:.4f} um2 obstructed, such as {' '.join(f'{v:g}' for v in example or ())}")
 
     missing = sorted(set(def_pins) - set(macro["pins"]))
     extra = sorted(set(macro["pins"]) - set(def_pins))
@@ -598,8 +705,17 @@ def abstract():
     check(not faults, "lef pins: direction, use, layer and place of every pin as in the DEF", "; ".join(faults[:3]))
 
 
-if present[lef_path] and present[arguments.def_file]:
+if present[arguments.def_file]:
+    step("def", outline)
+if present[lef_path] and "polygon" in layout:
     step("lef", abstract)
+
+log = os.path.join(arguments.flat, "lef.log")
+text = open(log, errors="replace").read() if os.path.isfile(log) else ""
+complaints = re.findall(r"^.*(?:WARNING|ERROR|Error).*$", text, re.M)
+check("view abstract: " in text and not complaints,
+      "lef read-back: the abstract reads on the kit's technology LEF without a warning",
+      complaints[0][:160] if complaints else f"no read-back in {log}")
 
 # netlist ports
 ports = {}
@@ -632,6 +748,15 @@ for corner, lib_path in lib_paths.items():
               f"liberty {corner}: conditions {ours['nom_voltage']} V {ours['nom_temperature']} C, "
               f"supply {ours['VDD']} V, as the kit's {os.path.basename(kit_path)} ({kit['nom_voltage']} V "
               f"{kit['nom_temperature']} C)")
+        area = model["cells"][0]["attributes"].get("area") if model["cells"] else None
+        if "polygon" in layout:
+            corners = layout["polygon"]
+            outline_area = abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2)
+                                   in zip(corners, corners[1:] + corners[:1]))) / 2
+            check(area is not None and abs(float(area) - outline_area) < 1e-3,
+                  f"liberty {corner}: area {area} um2, the L of the DEF's outline", f"the L is {outline_area:.4f} um2")
+        else:
+            check(False, f"liberty {corner}: area {area} um2, the L of the DEF's outline", "the DEF gives no outline")
         for group in library["groups"]:
             if group["kind"] == "operating_conditions":
                 check(float(group["attributes"].get("voltage", -1)) == kit["nom_voltage"]

@@ -77,10 +77,24 @@ says = "FAIL  lef size"
 needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
 
 [[fault]]
-name = "view_lef_notch_open"
-build = '''sed -i '/^  OBS$/,/^  END$/{/^    LAYER M9 ;$/,/^    LAYER /{/^ *RECT /d}}' build/views/zumaia_hge.lef'''
+name = "view_lef_notch_obstructed"
+build = '''perl -0pi -e 's/^  OBS\n/  OBS\n    LAYER M7 ;\n      RECT  150 120 230 190 ;\n/m' build/views/zumaia_hge.lef'''
 command = "make check-views"
-says = "FAIL  lef outline: obstructions on M9 cover the notch"
+says = "FAIL  lef outline: no obstruction in the notch"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_cover_gap"
+build = '''sed -i '/^    LAYER M6 ;$/{n;s/^\(      RECT  0 0 [0-9.]* \)[0-9.]* ;$/\1100 ;/}' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "FAIL  lef cover: obstructions on M6 cover the L"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lef_device_layer"
+build = '''perl -0pi -e 's/^  OBS\n/  OBS\n    LAYER nwell ;\n      RECT  0 0 237.06 106.92 ;\n/m' build/views/zumaia_hge.lef'''
+command = "make check-views"
+says = "FAIL  lef layers: no device layer"
 needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
 
 [[fault]]
@@ -123,6 +137,13 @@ name = "view_lib_conditions"
 build = '''sed -i 's/^  nom_temperature : .*/  nom_temperature : 25.0;/' build/views/zumaia_hge_FF.lib'''
 command = "make check-views"
 says = "FAIL  liberty FF: conditions"
+needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
+
+[[fault]]
+name = "view_lib_area"
+build = '''sed -i 's/^    area : .*/    area : 18208.125;/' build/views/zumaia_hge_SS.lib'''
+command = "make check-views"
+says = "FAIL  liberty SS: area 18208.125 um2, the L of the DEF's outline"
 needs = ["build/views/zumaia_hge.lef", "build/views/zumaia_hge.v", "build/views/zumaia_hge.gds", "build/views/zumaia_hge_SS.spef", "build/views/zumaia_hge_FF.spef", "build/layout/final.def"]
 
 [[fault]]
