@@ -256,12 +256,12 @@ An access is a four-phase handshake on ``reg_clk``:
 4. The block drops ``reg_ack``. The host must not raise ``reg_req`` again until it has seen ``reg_ack`` low.
 
 Every address is acknowledged, including unmapped ones. ID_STATUS is answered in the ``reg_clk`` domain alone, and
-``reg_ack`` rises at the second rising edge of ``reg_clk`` at which ``reg_req`` is high. Every other address is answered
-by the core. The request crosses to ``core_clk`` as a toggle with the address and write data held stable, and the
-completion returns the same way with the read data. When the core answers within two ``core_clk`` cycles of receiving
-the access, ``reg_ack`` rises at the clocks' own periods at the fifth ``reg_clk`` edge after the edge that first samples
-``reg_req`` high. Section First cycles after a reset gives the edges for any ratio of the clocks. A slower answer from
-the core adds its own delay, so the host should wait for ``reg_ack`` without a time limit. ``reg_ack`` falls
+``reg_ack`` rises at the ``reg_clk`` edge after the one that first samples ``reg_req`` high. Every other address is
+answered by the core. The request crosses to ``core_clk`` as a toggle with the address and write data held stable, and
+the completion returns the same way with the read data. When the core answers within two ``core_clk`` cycles of
+receiving the access, ``reg_ack`` rises at the clocks' own periods at the fifth ``reg_clk`` edge after the edge that
+first samples ``reg_req`` high. Section First cycles after a reset gives the edges for any ratio of the clocks. A slower
+answer from the core adds its own delay, so the host should wait for ``reg_ack`` without a time limit. ``reg_ack`` falls
 at the second ``reg_clk`` edge after ``reg_req`` falls.
 
 Register map
@@ -497,8 +497,9 @@ First cycles after a reset
 The rules of this section hold for any periods of the two clocks within their limits, and with ``core_clk`` stopped
 across a release. Edges are rising edges, and an edge counted after an event is the first one later than the event.
 
-A core access starts at the ``reg_clk`` edge after the one that first samples ``reg_req`` high, and not before
-CORE_READY is 1 in the ``reg_clk`` domain. CORE_READY rises at the second ``reg_clk`` edge after ``core_rst_n`` rises.
+The port samples ``reg_req`` at every ``reg_clk`` edge from the third edge after ``reg_rst_n`` rises. A core access
+starts at the ``reg_clk`` edge after the one that first samples ``reg_req`` high, and not before the third ``reg_clk``
+edge after ``core_rst_n`` rises, since CORE_READY rises in the ``reg_clk`` domain at the second.
 The core takes the access in at the first ``core_clk`` edge after the start edge, but not before the third ``core_clk``
 edge after ``core_rst_n`` rises, nor before the third ``core_clk`` edge after ``reg_rst_n`` rises. The core leaves reset
 at the second ``core_clk`` edge after ``core_rst_n`` rises, the copy of ``reg_rst_n`` in the ``core_clk`` domain is
@@ -513,15 +514,16 @@ it, so the first beat can be taken at the third.
 
 At the clocks' own periods the core takes an access in at the first ``core_clk`` edge after the start edge. It performs
 the access at the fourth ``core_clk`` edge after the start edge, and ``reg_ack`` rises at the fourth ``reg_clk`` edge
-after it. When ``core_clk`` is slower than ``reg_clk``, or stopped while ``core_rst_n`` is released, an access can start
-before the third ``core_clk`` edge after the release and wait for it. The core then takes the access in at the third ``core_clk`` edge after
-``core_rst_n`` rises and performs it at the sixth, and ``reg_ack`` rises at the third ``reg_clk`` edge after the
-seventh. An ENABLE write that waited raises ``match_tready`` at the eighth ``core_clk`` edge after the release, and the
-first beat is taken at the ninth. When ``reg_rst_n`` is released within the same ``core_clk`` cycle as ``core_rst_n``,
-or later, its copy sets the edges in the same way.
+after the start edge. When ``core_clk`` is slower than ``reg_clk``, or stopped while ``core_rst_n`` is released, an
+access can start before the third ``core_clk`` edge after the release and wait for it. The core then takes the access in
+at the third ``core_clk`` edge after ``core_rst_n`` rises and performs it at the sixth, and ``reg_ack`` rises at the
+third ``reg_clk`` edge after the seventh. An ENABLE write that waited raises ``match_tready`` at the eighth ``core_clk``
+edge after the release, and the first beat is taken at the ninth. When ``reg_rst_n`` is released within the same
+``core_clk`` cycle as ``core_rst_n``, or later, its copy sets the edges in the same way.
 
-The counts hold when the release and the edges of the two clocks are apart by more than the setup and hold time of a
-flop. A release or a crossing that falls within that window can take one edge more.
+The counts hold when the release and the edges of the two clocks are apart by more than 120 ps, which covers the
+setup, hold and recovery times of the kit's flops at the slow corner. A release or a crossing that falls within that
+window can take one edge more.
 
 The table gives the ``reg_clk`` edges at the clocks' own periods, counted from the release, the first edge after it
 being edge 1, for an access whose ``reg_req`` is raised before edge 1.
