@@ -80,7 +80,7 @@
       "+test=backpressure +seed=1",
       "+test=random +seed=2",
       "+test=resets +seed=3",
-      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +core_clk_ns=10",
       "+test=crossing +seed=1"
     ]
   },

@@ -12,10 +12,13 @@ module zumaia_hge_tb;
   localparam int FRAME_WORDS = 16384;
   localparam int MAX_RECORDS = 8192;
   localparam int RESULT_WORDS = 9 * MAX_RECORDS;
-  localparam real REG_PERIOD = 4.0;
-  localparam real REG_PHASE = 1.37;
   localparam real SAMPLE_LEAD = 0.05;
   localparam real RESET_MIN_NS = 20.0;
+  localparam int RESET_MIN_EDGES = 5;
+  // above every setup, hold, recovery and removal time of the kit's flops at the slow corner (at most 107 ps);
+  // a release or a crossing closer to an edge than this may take one edge more
+  localparam real EDGE_MARGIN = 0.12;
+  localparam int EDGE_HISTORY = 4096;
   localparam real ACCESS_TIMEOUT_NS = 20000.0;
   localparam int WINDOW_SLACK = 16;
   localparam int STOP_TO_RESULT = 4;
@@ -32,6 +35,11 @@ module zumaia_hge_tb;
   } beat_t;
 
   real core_period = 1.0;
+  real core_phase = 0.5;
+  real reg_period = 4.0;
+  real reg_phase = 1.37;
+  real reset_ns = RESET_MIN_NS;
+  real time_scale = 1.0;
   string test_name = "workload";
   int unsigned seed = 1;
   real watchdog_ns = 4.0e6;
@@ -83,60 +91,184 @@ module zumaia_hge_tb;
     .scan_out(scan_out)
   );
 
-  // clocks
-  // Outputs are sampled SAMPLE_LEAD before each rising edge and inputs change on the falling edge,
-  // so the bench never races the design, also on netlists without delays.
-  event core_sample;
-  event reg_sample;
-  longint core_cycle = 0;
-  longint reg_cycle = 0;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 1.0;
-    forever begin
-      #(core_period / 2.0 - SAMPLE_LEAD);
-      core_cycle++;
-      ->core_sample;
-      #(SAMPLE_LEAD);
-      core_clk = 1'b1;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #(REG_PHASE - SAMPLE_LEAD);
-    forever begin
-      reg_cycle++;
-      ->reg_sample;
-      #(SAMPLE_LEAD);
-      reg_clk = 1'b1;
-      #(REG_PERIOD / 2.0);
-      reg_clk = 1'b0;
-      #(REG_PERIOD / 2.0 - SAMPLE_LEAD);
-    end
-  end
-
-  // edges are numbered from 1, as core_cycle and reg_cycle count them at the sample before each
-  function automatic real reg_edge_time(longint number);
-    return REG_PHASE + real'(number - 1) * REG_PERIOD;
-  endfunction
-
-  function automatic longint reg_edge_after(real time_ns);
-    return longint'($floor((time_ns - REG_PHASE) / REG_PERIOD)) + 2;
-  endfunction
-
-  function automatic longint core_edge_after(real time_ns);
-    return longint'($floor((time_ns - core_period / 2.0) / core_period)) + 2;
-  endfunction
-
   // reset history
   real core_reset_start = 0.0;
   real core_reset_end = -1.0;
   real core_release_time = RESET_MIN_NS;
   real reg_reset_start = 0.0;
   real reg_reset_end = -1.0;
+  // first core_clk edge after each release
+  longint core_release_edge = 0;
+  longint reg_release_edge = 0;
+
+  // clocks
+  // Outputs are sampled SAMPLE_LEAD before each rising edge and inputs change on the falling edge,
+  // so the bench never races the design, also on netlists without delays.
+  event core_sample;
+  event reg_sample;
+  logic clocks_set = 1'b0;
+  longint core_cycle = 0;
+  longint reg_cycle = 0;
+
+  // core_clk history, for counting edges across a stop
+  real core_edge_times [0:EDGE_HISTORY-1];
+  longint core_edges_risen = 0;
+  real core_last_rise = -1.0e9;
+  real core_next_rise = 0.0;
+  logic core_clk_hold = 1'b0;
+  logic core_clk_stopped = 1'b0;
+  real core_restart_time = 0.0;
+
+  function automatic bit clear_of_reg_edges(real time_ns);
+    real offset;
+    offset = time_ns - reg_phase - reg_period * $floor((time_ns - reg_phase) / reg_period);
+    return offset >= EDGE_MARGIN && offset <= reg_period - EDGE_MARGIN;
+  endfunction
+
+  function automatic bit clear_of_edges(real time_ns);
+    return clear_of_reg_edges(time_ns) && time_ns - core_last_rise >= EDGE_MARGIN &&
+           core_next_rise - time_ns >= EDGE_MARGIN;
+  endfunction
+
+  initial begin : core_clock
+    real rise;
+    wait (clocks_set);
+    rise = core_phase;
+    core_next_rise = rise;
+    forever begin
+      #(rise - SAMPLE_LEAD - $realtime);
+      core_cycle++;
+      ->core_sample;
+      #(SAMPLE_LEAD);
+      core_clk = 1'b1;
+      core_edges_risen = core_cycle;
+      if (core_reset_end > core_last_rise)
+        core_release_edge = core_cycle;
+      if (reg_reset_end > core_last_rise)
+        reg_release_edge = core_cycle;
+      core_last_rise = $realtime;
+      core_next_rise = $realtime + core_period;
+      core_edge_times[core_cycle % EDGE_HISTORY] = $realtime;
+      if (!clear_of_reg_edges($realtime))
+        fail($sformatf("bench fault: core_clk edge at %0.3f ns within %0.2f ns of a reg_clk edge", $realtime,
+                       EDGE_MARGIN));
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      rise = $realtime + core_period / 2.0;
+      if (core_clk_hold) begin
+        core_clk_stopped = 1'b1;
+        core_next_rise = 1.0e30;
+        wait (!core_clk_hold);
+        rise = core_restart_time;
+        core_next_rise = rise;
+        core_clk_stopped = 1'b0;
+      end
+    end
+  end
+
+  initial begin : reg_clock
+    real rise;
+    wait (clocks_set);
+    rise = reg_phase;
+    forever begin
+      #(rise - SAMPLE_LEAD - $realtime);
+      reg_cycle++;
+      ->reg_sample;
+      #(SAMPLE_LEAD);
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      rise += reg_period;
+    end
+  end
+
+  // core_clk stays low from its next falling edge
+  task automatic stop_core_clk();
+    core_clk_hold = 1'b1;
+    wait (core_clk_stopped);
+  endtask
+
+  task automatic start_core_clk(input real first_edge);
+    if (first_edge - SAMPLE_LEAD < $realtime)
+      fail($sformatf("bench fault: core_clk restart at %0.3f ns is in the past", first_edge));
+    core_restart_time = first_edge;
+    core_clk_hold = 1'b0;
+  endtask
+
+  // edges are numbered from 1, as core_cycle and reg_cycle count them at the sample before each
+  function automatic real reg_edge_time(longint number);
+    return reg_phase + real'(number - 1) * reg_period;
+  endfunction
+
+  function automatic longint reg_edge_after(real time_ns);
+    return longint'($floor((time_ns - reg_phase) / reg_period)) + 2;
+  endfunction
+
+  function automatic real core_edge_time(longint number);
+    if (number > core_edges_risen || core_edges_risen - number >= EDGE_HISTORY) begin
+      fail($sformatf("bench fault: core_clk edge %0d is not in the history (edge %0d risen)", number,
+                     core_edges_risen));
+      return 0.0;
+    end
+    return core_edge_times[number % EDGE_HISTORY];
+  endfunction
+
+  // first core_clk edge later than the time, found in the history because core_clk may have stopped;
+  // -1 for a time before the history
+  function automatic longint core_edge_after(real time_ns);
+    longint number;
+    if (core_edges_risen == 0 || time_ns >= core_last_rise)
+      return core_edges_risen + 1;
+    number = core_edges_risen;
+    while (number > 1 && core_edges_risen - number < EDGE_HISTORY - 1 &&
+           core_edge_times[(number - 1) % EDGE_HISTORY] > time_ns)
+      number--;
+    if (number > 1 && core_edges_risen - number >= EDGE_HISTORY - 1)
+      return -1;
+    return number;
+  endfunction
+
+  function automatic longint later(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  // judged afterwards from the history, since core_clk may have been stopped at the time
+  // moves a release on in 50 ps steps until it is clear of the reg_clk edges and, while core_clk runs, of its edges
+  function automatic real clear_release_time(real time_ns);
+    real core_offset;
+    for (int step = 0; step < 100; step++) begin
+      core_offset = time_ns - core_last_rise - core_period * $floor((time_ns - core_last_rise) / core_period);
+      if (clear_of_reg_edges(time_ns) &&
+          (core_clk_hold || (core_offset >= EDGE_MARGIN && core_offset <= core_period - EDGE_MARGIN)))
+        break;
+      time_ns += SAMPLE_LEAD;
+    end
+    return time_ns;
+  endfunction
+
+  // moves a restart on in 50 ps steps until the next hundred core_clk edges are clear of the reg_clk edges
+  function automatic real clear_restart_time(real time_ns);
+    bit clear;
+    for (int step = 0; step < 100; step++) begin
+      clear = 1'b1;
+      for (int edge_index = 0; edge_index < 100 && clear; edge_index++)
+        clear = clear_of_reg_edges(time_ns + real'(edge_index) * core_period);
+      if (clear)
+        break;
+      time_ns += SAMPLE_LEAD;
+    end
+    return time_ns;
+  endfunction
+
+  function automatic bit release_clear(real time_ns);
+    longint next_edge;
+    next_edge = core_edge_after(time_ns);
+    if (!clear_of_reg_edges(time_ns))
+      return 1'b0;
+    if (next_edge > 1 && next_edge - 1 <= core_edges_risen && time_ns - core_edge_time(next_edge - 1) < EDGE_MARGIN)
+      return 1'b0;
+    return next_edge < 1 || next_edge > core_edges_risen || core_edge_time(next_edge) - time_ns >= EDGE_MARGIN;
+  endfunction
 
   function automatic bit core_reset_at(real time_ns);
     return time_ns >= core_reset_start && (core_reset_end < core_reset_start || time_ns < core_reset_end);
@@ -171,6 +303,8 @@ module zumaia_hge_tb;
   beat_t current_beat;
   logic current_stale = 1'b1;
   logic source_paused = 1'b0;
+  logic pause_at_first_beat = 1'b0;
+  longint first_beat_cycle = -1;
   int source_gap_percent = 0;
   int frame_beats = 0;
   logic discarding = 1'b0;
@@ -292,11 +426,11 @@ module zumaia_hge_tb;
         ack_rise_edge = reg_cycle - 1;
         if (!req_before)
           fail($sformatf("reg_ack rose without a request (last address %s)", register_name(access_address)));
-        if (is_core_register(access_address) && core_reset_at($realtime + SAMPLE_LEAD - REG_PERIOD))
+        if (is_core_register(access_address) && core_reset_at($realtime + SAMPLE_LEAD - reg_period))
           fail($sformatf("reg_ack rose for %s while the core was in reset (reset %0.2f to %0.2f ns)",
                          register_name(access_address), core_reset_start, core_reset_end));
       end
-      if (reg_ack === 1'b0 && ack_before && req_before && !reset_recent(3.0 * REG_PERIOD))
+      if (reg_ack === 1'b0 && ack_before && req_before && !reset_recent(3.0 * reg_period))
         fail("reg_ack fell while reg_req was still high");
     end
     ack_before = reg_ack === 1'b1;
@@ -355,6 +489,12 @@ module zumaia_hge_tb;
         else
           accept_beat(current_beat);
         taken = 1'b1;
+        if (first_beat_cycle < 0)
+          first_beat_cycle = core_cycle;
+        if (pause_at_first_beat) begin
+          source_paused = 1'b1;
+          pause_at_first_beat = 1'b0;
+        end
       end
       @(negedge core_clk);
       if (!core_rst_n && core_release_time > $realtime + core_period / 2.0) begin
@@ -446,9 +586,9 @@ module zumaia_hge_tb;
   initial begin
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime > watchdog_ns * time_scale) begin
         fail($sformatf("watchdog: test %s still running after %0.0f ns (%0d results pending, %0d beats queued)",
-                       test_name, watchdog_ns, result_queue.size(), beat_queue.size()));
+                       test_name, watchdog_ns * time_scale, result_queue.size(), beat_queue.size()));
         $fatal(1, "BENCH FAIL: watchdog");
       end
     end
@@ -480,7 +620,7 @@ module zumaia_hge_tb;
         access_request_edge = reg_cycle;
       if (reg_ack === 1'b1)
         break;
-      if ($realtime - started > ACCESS_TIMEOUT_NS) begin
+      if ($realtime - started > ACCESS_TIMEOUT_NS * time_scale) begin
         fail($sformatf("no reg_ack for %s of %s", write ? "a write" : "a read", register_name(address)));
         break;
       end
@@ -497,7 +637,7 @@ module zumaia_hge_tb;
       @(reg_sample);
       if (reg_ack !== 1'b1)
         break;
-      if ($realtime - started > ACCESS_TIMEOUT_NS) begin
+      if ($realtime - started > ACCESS_TIMEOUT_NS * time_scale) begin
         fail("reg_ack stays high after reg_req fell");
         break;
       end
@@ -555,19 +695,53 @@ module zumaia_hge_tb;
     #(phase * core_period);
   endtask
 
-  // asserts now and releases length_ns later; the caller continues at the release
-  task automatic reset_pulse(input bit core, input bit regs, input real length_ns);
+  // moves the assertion on until a reset of reset_ns ends clear of both clocks' edges, with core_clk running
+  task automatic align_release(input real phase);
+    real release_at;
+    real core_offset;
+    align_core(phase);
+    forever begin
+      release_at = $realtime + reset_ns;
+      core_offset = release_at - core_last_rise - core_period * $floor((release_at - core_last_rise) / core_period);
+      if (clear_of_reg_edges(release_at) && core_offset >= EDGE_MARGIN && core_offset <= core_period - EDGE_MARGIN)
+        break;
+      #(SAMPLE_LEAD);
+    end
+  endtask
+
+  real reset_assert_time = 0.0;
+  longint reset_assert_edges = 0;
+
+  task automatic assert_reset(input bit core, input bit regs, input real length_ns);
+    reset_assert_time = $realtime;
+    reset_assert_edges = core_edges_risen;
     if (core) begin
       core_release_time = $realtime + length_ns;
       core_rst_n = 1'b0;
     end
     if (regs)
       reg_rst_n = 1'b0;
-    #(length_ns);
+  endtask
+
+  task automatic release_reset(input bit core, input bit regs);
+    longint core_edges;
+    longint reg_edges;
+    core_edges = core_edges_risen - reset_assert_edges;
+    reg_edges = reg_edge_after($realtime) - reg_edge_after(reset_assert_time);
+    if ($realtime - reset_assert_time < RESET_MIN_NS || core_edges < RESET_MIN_EDGES || reg_edges < RESET_MIN_EDGES)
+      fail($sformatf("bench fault: reset of %0.2f ns over %0d core_clk and %0d reg_clk edges is below the minimum",
+                     $realtime - reset_assert_time, core_edges, reg_edges));
     if (core)
       core_rst_n = 1'b1;
     if (regs)
       reg_rst_n = 1'b1;
+  endtask
+
+  // asserts now and releases length_ns later; the caller continues at the release
+  task automatic reset_pulse(input bit core, input bit regs, input real length_ns);
+    assert_reset(core, regs, length_ns);
+    #(length_ns);
+    release_reset(core, regs);
   endtask
 
   // case files
@@ -719,9 +893,9 @@ module zumaia_hge_tb;
     started = $realtime;
     while (!traffic_done()) begin
       @(core_sample);
-      if ($realtime - started > timeout_ns) begin
+      if ($realtime - started > timeout_ns * time_scale) begin
         fail($sformatf("%s: traffic not finished after %0.0f ns (%0d beats queued, %0d results pending, beat %0d)",
-                       what, timeout_ns, beat_queue.size(), result_queue.size(), sink_beat));
+                       what, timeout_ns * time_scale, beat_queue.size(), result_queue.size(), sink_beat));
         return;
       end
     end
@@ -815,9 +989,87 @@ module zumaia_hge_tb;
   longint poll_edges [$];
   int stops_timed = 0;
 
-  // the core performs an access at the fourth core_clk edge after the reg_clk edge that starts it
+  // Edges of the last access after a reset, by the Interface document, section First cycles after a reset.
+  // The port samples reg_req from the third reg_clk edge after reg_rst_n rises, and the access starts
+  // after the edge that samples it, once CORE_READY is 1.
+  function automatic longint access_sample_edge();
+    return later(access_request_edge, reg_edge_after(reg_reset_end) + 2);
+  endfunction
+
+  function automatic longint access_start_edge();
+    return later(access_sample_edge() + 1, reg_edge_after(core_reset_end) + 2);
+  endfunction
+
+  // the core takes the access in no earlier than the third core_clk edge after either release
+  function automatic longint access_take_in_edge();
+    return later(core_edge_after(reg_edge_time(access_start_edge())), later(core_release_edge, reg_release_edge) + 2);
+  endfunction
+
+  // the core performs it three edges later and answers at the next, and reg_ack follows at the third reg_clk edge
+  function automatic longint access_ack_edge();
+    return reg_edge_after(core_edge_time(access_take_in_edge() + 4)) + 2;
+  endfunction
+
+  // an ENABLE write lets the first beat in three edges after the one that performs it
+  function automatic longint enable_beat_edge();
+    return access_take_in_edge() + ENABLE_TO_BEAT;
+  endfunction
+
   function automatic longint access_core_edge();
-    return core_edge_after(reg_edge_time(access_request_edge + 1)) + 3;
+    return access_take_in_edge() + 3;
+  endfunction
+
+  function automatic bit own_periods();
+    return core_period > 0.999 && core_period < 1.001 && reg_period > 3.999 && reg_period < 4.001;
+  endfunction
+
+  // the exact counts hold only for a release clear of both clocks' edges
+  function automatic void check_release_clear(string what);
+    real raised;
+    raised = reg_edge_time(access_request_edge) - 2.0 * reg_period;
+    if (core_reset_end > raised && !release_clear(core_reset_end))
+      fail($sformatf("bench fault: %s: core_rst_n released at %0.3f ns within %0.2f ns of a clock edge", what,
+                     core_reset_end, EDGE_MARGIN));
+    if (reg_reset_end > raised && !release_clear(reg_reset_end))
+      fail($sformatf("bench fault: %s: reg_rst_n released at %0.3f ns within %0.2f ns of a clock edge", what,
+                     reg_reset_end, EDGE_MARGIN));
+  endfunction
+
+  // at the clocks' own periods the rules must also give the edge in the table
+  function automatic void check_first_ack(longint release_edge, int table_edge, string what);
+    longint expected;
+    check_release_clear(what);
+    expected = access_ack_edge();
+    if (own_periods() && expected - release_edge + 1 != longint'(table_edge))
+      fail($sformatf("bench fault: %s: the rules give reg_clk edge %0d, the table %0d", what,
+                     expected - release_edge + 1, table_edge));
+    check(ack_rise_edge == expected,
+          $sformatf("%s acknowledged at reg_clk edge %0d after the release, expected %0d (core_clk edge %0d)", what,
+                    ack_rise_edge - release_edge + 1, expected - release_edge + 1, access_take_in_edge()));
+  endfunction
+
+  // match_tready is seen at the sample of the beat edge, which can come after the write's handshake has ended
+  task automatic check_first_beat(input string what);
+    while (core_cycle <= enable_beat_edge())
+      @(core_sample);
+    check(tready_rise_cycle == enable_beat_edge(),
+          $sformatf("%s: first beat possible at core_clk edge %0d, expected %0d (taken in at edge %0d)", what,
+                    tready_rise_cycle, enable_beat_edge(), access_take_in_edge()));
+  endtask
+
+  // ID_STATUS is answered at the edge after the one that samples the request
+  function automatic void check_first_id(longint release_edge, int table_edge, logic [31:0] word, string what);
+    longint expected;
+    logic [31:0] expected_word;
+    check_release_clear(what);
+    expected = access_sample_edge() + 1;
+    expected_word = expected >= reg_edge_after(core_reset_end) + 2 ? ID_WORD | CORE_READY : ID_WORD;
+    if (own_periods() && expected - release_edge + 1 != longint'(table_edge))
+      fail($sformatf("bench fault: %s: the rules give reg_clk edge %0d, the table %0d", what,
+                     expected - release_edge + 1, table_edge));
+    check(word === expected_word && ack_rise_edge == expected,
+          $sformatf("%s: ID_STATUS read %h at reg_clk edge %0d after the release, expected %h at %0d", what, word,
+                    ack_rise_edge - release_edge + 1, expected_word, expected - release_edge + 1));
   endfunction
 
   task automatic poll_hypotheses();
@@ -1038,7 +1290,7 @@ module zumaia_hge_tb;
       wait_traffic(1.5e6, "overrun frame before a register-port reset");
       @(negedge reg_clk);
       #(1.0);
-      reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+      reset_pulse(1'b0, 1'b1, reset_ns);
       reg_access(1'b0, STATUS, 32'h0, word, 1'b1);
       check(word[3] === 1'b1,
             $sformatf("STATUS.OVERRUN lost over a register-port reset (parity %0d): STATUS %h", parity, word));
@@ -1203,14 +1455,109 @@ module zumaia_hge_tb;
     wait_traffic(1.0e6, what);
   endtask
 
+  // A core reset alone is released release_offset after a reg_clk edge, with a core access raised at once.
+  // With stop_edges at 0 or more, core_clk stops that many edges after the release and starts again
+  // restart_offset after a reg_clk edge, restart_cycles cycles after the access has started.
+  task automatic waited_access(input bit write, input int record, input int skip, input real release_offset,
+                               input int stop_edges, input int restart_cycles, input real restart_offset,
+                               input bit finish = 1'b0);
+    logic [31:0] word;
+    logic [31:0] marker;
+    longint release_reg_edge;
+    longint expected;
+    real release_at;
+    real restart_at;
+    real core_offset;
+    string what;
+
+    marker = 32'h0000_6A00 ^ 32'(int'(release_offset * 100.0));
+    if (!write)
+      reg_write(INLIER_THR, marker);
+    @(negedge reg_clk);
+    while (!clear_of_edges($realtime))
+      #(EDGE_MARGIN);
+    assert_reset(1'b1, 1'b0, 1.0e6);
+    #(reset_ns);
+    source_paused = 1'b0;
+    if (write) begin
+      first_beat_cycle = -1;
+      pause_at_first_beat = 1'b1;
+      send_record(record);
+    end
+    if (stop_edges == 0)
+      stop_core_clk();
+    release_at = clear_release_time(reg_edge_time(reg_edge_after($realtime) + skip) + release_offset);
+    core_release_time = release_at;
+    #(release_at - $realtime);
+    core_offset = $realtime - core_last_rise;
+    release_offset = $realtime - reg_edge_time(reg_edge_after($realtime) - 1);
+    release_reset(1'b1, 1'b0);
+    release_reg_edge = reg_edge_after($realtime);
+    fork
+      reg_access(write, write ? CTRL : INLIER_THR, 32'h1, word, 1'b1);
+      if (stop_edges >= 0) begin
+        repeat (stop_edges)
+          @(posedge core_clk);
+        if (stop_edges > 0)
+          stop_core_clk();
+        restart_at = clear_restart_time(reg_edge_time(later(release_reg_edge + 2 + restart_cycles,
+                                                            reg_edge_after($realtime))) + restart_offset);
+        restart_offset = restart_at - reg_edge_time(reg_edge_after(restart_at) - 1);
+        start_core_clk(restart_at);
+      end
+    join
+
+    if (write)
+      what = "ENABLE write";
+    else
+      what = "INLIER_THR read";
+    what = $sformatf("%s raised as core_rst_n rose %0.2f ns after a reg_clk edge and %0.2f ns after a core_clk edge",
+                     what, release_offset, core_offset);
+    if (stop_edges >= 0)
+      what = $sformatf("%s, core_clk stopped after %0d edges and started again %0.2f ns after a reg_clk edge", what,
+                       stop_edges, restart_offset);
+    check_release_clear(what);
+    if (access_take_in_edge() != core_release_edge + 2)
+      fail($sformatf("bench fault: %s did not wait for the core", what));
+    expected = access_ack_edge();
+    check(ack_rise_edge == expected,
+          $sformatf("%s: reg_ack rose at reg_clk edge %0d after the release, expected %0d", what,
+                    ack_rise_edge - release_reg_edge + 1, expected - release_reg_edge + 1));
+    if (write) begin
+      while (core_cycle <= core_release_edge + 8)
+        @(core_sample);
+      check(tready_rise_cycle == core_release_edge + 8 && first_beat_cycle == core_release_edge + 8,
+            $sformatf("%s: match_tready rose at core_clk edge %0d and the first beat moved at %0d, expected 8 and 9",
+                      what, tready_rise_cycle - core_release_edge,
+                      first_beat_cycle < 0 ? -1 : first_beat_cycle - core_release_edge + 1));
+      pause_at_first_beat = 1'b0;
+    end else begin
+      check(word === reset_value(INLIER_THR), $sformatf("%s: read %h, expected %h", what, word,
+                                                        reset_value(INLIER_THR)));
+    end
+    $display("%0.1f ns: %s: reg_ack at reg_clk edge %0d", $realtime, what, ack_rise_edge - release_reg_edge + 1);
+
+    // the frame loads on with the configuration written now, which estimation copies at its start;
+    // otherwise the next core reset discards it
+    if (write && finish) begin
+      configure_case(1'b0, case_config[8] != 0);
+      source_paused = 1'b0;
+      wait_traffic(1.0e6, what);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] word;
     logic [31:0] pending_word;
     int record;
     int long_record;
     longint release_edge;
-    longint first_core_edge;
     real phases [4];
+    real release_phases [8];
+    real restart_phases [8];
+    int release_skips [8];
+    int stop_edges [8];
+    int restart_cycles [8];
     watchdog_ns = 3.0e6;
     load_case("random_a");
     record = record_with_beats(4, 64);
@@ -1226,7 +1573,7 @@ module zumaia_hge_tb;
       send_record(long_record);
       wait (frame_beats >= record_beats[long_record] / 2);
       align_core(phases[index]);
-      reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+      reset_pulse(1'b1, 1'b0, reset_ns);
       restart_after_core_reset(long_record, $sformatf("frame after a core reset in mid-frame at phase %0.1f",
                                                      phases[index]));
     end
@@ -1239,7 +1586,7 @@ module zumaia_hge_tb;
     wait (sink_beat >= 4);
     sink_mode = SINK_HOLD;
     align_core(0.1);
-    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    reset_pulse(1'b1, 1'b0, reset_ns);
     sink_mode = SINK_READY;
     wait_core_cycles(60);
     sink_mode = SINK_RANDOM;
@@ -1251,10 +1598,10 @@ module zumaia_hge_tb;
       reg_read(SEED, word);
       begin
         #(6.3);
-        reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+        reset_pulse(1'b1, 1'b0, reset_ns);
       end
     join
-    check(word === 32'h1357_9BDF && ack_seen_time < core_reset_start + REG_PERIOD ||
+    check(word === 32'h1357_9BDF && ack_seen_time < core_reset_start + reg_period ||
           word === reset_value(SEED) && ack_seen_time > core_reset_end,
           $sformatf("SEED read %h around a core reset", word));
     restart_after_core_reset(record, "frame after a core reset during a register read");
@@ -1269,7 +1616,7 @@ module zumaia_hge_tb;
       reg_read(SEED, pending_word);
       begin
         #(5.0);
-        reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+        reset_pulse(1'b0, 1'b1, reset_ns);
       end
     join
     check(pending_word === case_config[5], $sformatf("SEED read %h across a register-port reset", pending_word));
@@ -1277,30 +1624,25 @@ module zumaia_hge_tb;
           $sformatf("match_tready low in %0d cycles of a register-port reset in mid-frame", tready_low_in_reg_reset));
     wait (result_tvalid === 1'b1 || result_queue.size() == 0);
     align_core(0.7);
-    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    reset_pulse(1'b0, 1'b1, reset_ns);
     wait_traffic(1.0e6, "frames across register-port resets");
     check_config_shadow("after register-port resets");
 
     // core reset alone while idle, with a beat and a core access in the first cycle after it
     sink_mode = SINK_RANDOM;
-    align_core(0.1);
+    align_release(0.1);
     fork
-      reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+      reset_pulse(1'b1, 1'b0, reset_ns);
       begin
-        #(RESET_MIN_NS - 2.0 * core_period);
+        #(reset_ns - 2.0 * core_period);
         send_record(record);
       end
     join
     release_edge = reg_edge_after($realtime);
     reg_access(1'b1, INLIER_THR, case_config[0], word, 1'b1);
-    check(ack_rise_edge == release_edge + 6,
-          $sformatf("first access after a core reset acknowledged at reg_clk edge %0d after the release, not 7",
-                    ack_rise_edge - release_edge + 1));
+    check_first_ack(release_edge, 7, "first access after a core reset");
     configure_case(1'b0, case_config[8] != 0);
-    first_core_edge = core_edge_after(reg_edge_time(access_request_edge + 1));
-    check(tready_rise_cycle == first_core_edge + ENABLE_TO_BEAT,
-          $sformatf("first beat possible at core_clk edge %0d after the start of the ENABLE write, not %0d",
-                    tready_rise_cycle - first_core_edge + 1, ENABLE_TO_BEAT + 1));
+    check_first_beat("ENABLE written after a core reset");
     wait_traffic(1.0e6, "frame offered in the first cycle after a core reset");
 
     // both resets at the minimum length in mid-traffic, first with an access held over them,
@@ -1311,10 +1653,10 @@ module zumaia_hge_tb;
       reg_read(STATUS, pending_word);
       begin
         align_core(0.1);
-        reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
+        reset_pulse(1'b1, 1'b1, reset_ns);
       end
     join
-    check(ack_seen_time < core_reset_start + REG_PERIOD || pending_word === 32'h0,
+    check(ack_seen_time < core_reset_start + reg_period || pending_word === 32'h0,
           $sformatf("STATUS read %h after both resets", pending_word));
     wait_core_ready();
     check_reset_values("after both resets");
@@ -1322,61 +1664,66 @@ module zumaia_hge_tb;
 
     send_record(long_record);
     wait (frame_beats >= 3);
-    align_core(0.7);
-    reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
+    align_release(0.7);
+    reset_pulse(1'b1, 1'b1, reset_ns);
     release_edge = reg_edge_after($realtime);
     reg_access(1'b0, INLIER_THR, 32'h0, word, 1'b1);
     check(word === reset_value(INLIER_THR),
           $sformatf("INLIER_THR read %h in the first cycle after both resets", word));
-    check(ack_rise_edge == release_edge + 7,
-          $sformatf("first access after both resets acknowledged at reg_clk edge %0d after the release, not 8",
-                    ack_rise_edge - release_edge + 1));
+    check_first_ack(release_edge, 8, "first access after both resets");
     reg_read(ID_STATUS, word);
     check(word === (ID_WORD | CORE_READY), $sformatf("ID_STATUS read %h after both resets", word));
     restart_after_core_reset(record, "frame after both resets");
 
     // register-port reset alone while idle, then an access in its first cycle
-    align_core(0.3);
-    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    align_release(0.3);
+    reset_pulse(1'b0, 1'b1, reset_ns);
     release_edge = reg_edge_after($realtime);
     reg_access(1'b0, SEED, 32'h0, word, 1'b1);
     check(word === case_config[5], $sformatf("SEED read %h in the first cycle after a register-port reset", word));
-    check(ack_rise_edge == release_edge + 7,
-          $sformatf("first core access after a register-port reset acknowledged at reg_clk edge %0d, not 8",
-                    ack_rise_edge - release_edge + 1));
-    align_core(0.9);
-    reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    check_first_ack(release_edge, 8, "first core access after a register-port reset");
+    align_release(0.9);
+    reset_pulse(1'b0, 1'b1, reset_ns);
     release_edge = reg_edge_after($realtime);
     reg_access(1'b0, ID_STATUS, 32'h0, word, 1'b1);
-    check(word === (ID_WORD | CORE_READY) && ack_rise_edge == release_edge + 3,
-          $sformatf("ID_STATUS read %h at reg_clk edge %0d after a register-port reset, expected %h at 4", word,
-                    ack_rise_edge - release_edge + 1, ID_WORD | CORE_READY));
+    check_first_id(release_edge, 4, word, "after a register-port reset");
     send_record(record);
     wait_traffic(1.0e6, "frame after a register-port reset");
 
     // core reset alone: ID_STATUS answers at the second edge with CORE_READY 0, and an ENABLE write
     // raised as the reset ends starts at the third edge
-    align_core(0.3);
-    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    align_release(0.3);
+    reset_pulse(1'b1, 1'b0, reset_ns);
     release_edge = reg_edge_after($realtime);
     reg_access(1'b0, ID_STATUS, 32'h0, word, 1'b1);
-    check(word === ID_WORD && ack_rise_edge == release_edge + 1,
-          $sformatf("ID_STATUS read %h at reg_clk edge %0d after a core reset, expected %h at 2", word,
-                    ack_rise_edge - release_edge + 1, ID_WORD));
-    align_core(0.7);
-    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    check_first_id(release_edge, 2, word, "after a core reset");
+    align_release(0.7);
+    reset_pulse(1'b1, 1'b0, reset_ns);
     release_edge = reg_edge_after($realtime);
     reg_access(1'b1, CTRL, 32'h1, word, 1'b1);
-    check(ack_rise_edge == release_edge + 6,
-          $sformatf("ENABLE write after a core reset acknowledged at reg_clk edge %0d after the release, not 7",
-                    ack_rise_edge - release_edge + 1));
-    first_core_edge = core_edge_after(reg_edge_time(release_edge + 2));
-    check(tready_rise_cycle == first_core_edge + ENABLE_TO_BEAT,
-          $sformatf("first beat possible at core_clk edge %0d after reg_clk edge 3 of a core reset, not %0d",
-                    tready_rise_cycle - first_core_edge + 1, ENABLE_TO_BEAT + 1));
-    $display("first beat possible at core_clk edge %0d after the core reset", tready_rise_cycle -
-             core_edge_after(core_reset_end) + 1);
+    check_first_ack(release_edge, 7, "ENABLE write raised as a core reset ends");
+    check_first_beat("ENABLE write raised as a core reset ends");
+    $display("first beat possible at core_clk edge %0d after the core reset",
+             tready_rise_cycle - core_release_edge + 1);
     restart_after_core_reset(record, "frame after a core reset with ENABLE written at once");
+
+    // slow core_clk: accesses raised as core_rst_n rises wait for the core's own release
+    if (core_period > reg_period) begin
+      release_phases = '{0.1, 0.35, 0.6, 0.85, 0.2, 0.45, 0.7, 0.95};
+      release_skips = '{0, 1, 2, 3, 4, 0, 2, 1};
+      for (int trial = 0; trial < 8; trial++)
+        waited_access(trial % 2 == 1, record, release_skips[trial], release_phases[trial] * reg_period, -1, 0, 0.0);
+    end
+
+    // core_clk stopped across a release of core_rst_n alone, and started again with the access waiting
+    release_phases = '{0.0875, 0.2875, 0.5125, 0.7125, 0.8875, 0.1875, 0.4125, 0.8125};
+    restart_phases = '{0.6125, 0.4, 0.825, 0.925, 0.2, 0.55, 0.15, 0.3125};
+    stop_edges = '{0, 0, 1, 0, 1, 0, 2, 0};
+    restart_cycles = '{0, 1, 0, 2, 1, 0, 3, 0};
+    for (int trial = 0; trial < 8; trial++)
+      waited_access(trial % 2 == 1, record, trial % 3, release_phases[trial] * reg_period, stop_edges[trial],
+                    restart_cycles[trial], restart_phases[trial] * reg_period, trial == 7);
+    check_config_shadow("after the waited accesses");
   endtask
 
   // Resets hit a register transfer at every nanosecond of its length. A read acknowledged before a core
@@ -1416,16 +1763,16 @@ module zumaia_hge_tb;
           @(negedge reg_clk);
           fork
             begin
-              #(REG_PERIOD);
+              #(reg_period);
               request_time = $realtime;
               reg_access(write != 0, INLIER_THR, new_word, word, 1'b1);
             end
             begin
               #(0.35 + real'(step));
-              reset_pulse(kind != 1, kind != 0, RESET_MIN_NS);
+              reset_pulse(kind != 1, kind != 0, reset_ns);
             end
           join
-          ack_edge = ack_seen_time + SAMPLE_LEAD - REG_PERIOD;
+          ack_edge = ack_seen_time + SAMPLE_LEAD - reg_period;
           reset_offset = (kind == 1 ? reg_reset_start : core_reset_start) - request_time;
           if (write == 0) begin
             if (kind == 1 || ack_edge < core_reset_start)
@@ -1451,21 +1798,40 @@ module zumaia_hge_tb;
 
   // main
   initial begin : main
-    if (!$value$plusargs("period_ns=%f", core_period))
+    // +core_clk_ns wins over +period_ns, which sign-off appends to every run
+    if (!$value$plusargs("core_clk_ns=%f", core_period) && !$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
+    core_phase = core_period / 2.0;
+    void'($value$plusargs("core_phase_ns=%f", core_phase));
+    void'($value$plusargs("reg_clk_ns=%f", reg_period));
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase));
+    if (core_period <= 2.0 * SAMPLE_LEAD || reg_period <= 2.0 * SAMPLE_LEAD || core_phase < SAMPLE_LEAD ||
+        core_phase > core_period || reg_phase < SAMPLE_LEAD || reg_phase > reg_period)
+      $fatal(1, "BENCH FAIL: clocks %0.3f ns at %0.3f ns and %0.3f ns at %0.3f ns cannot be generated", core_period,
+             core_phase, reg_period, reg_phase);
+
+    // five edges of the slower clock can take longer than the 20 ns
+    reset_ns = RESET_MIN_NS;
+    if (RESET_MIN_EDGES * core_period > reset_ns)
+      reset_ns = RESET_MIN_EDGES * core_period;
+    if (RESET_MIN_EDGES * reg_period > reset_ns)
+      reset_ns = RESET_MIN_EDGES * reg_period;
+    time_scale = core_period > reg_period / 4.0 ? core_period : reg_period / 4.0;
+    if (time_scale < 1.0)
+      time_scale = 1.0;
+    clocks_set = 1'b1;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     seed_random(seed);
-    $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns", test_name, seed, core_period, REG_PERIOD);
+    $display("test %s, seed %0d, core_clk %0.3f ns from %0.3f ns, reg_clk %0.3f ns from %0.3f ns, resets %0.1f ns",
+             test_name, seed, core_period, core_phase, reg_period, reg_phase, reset_ns);
 
     // both resets at the minimum length from the first edge
-    core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    core_release_time = RESET_MIN_NS;
-    #(RESET_MIN_NS);
-    core_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
+    assert_reset(1'b1, 1'b1, reset_ns);
+    #(reset_ns);
+    release_reset(1'b1, 1'b1);
     wait_core_ready();
 
     case (test_name)
