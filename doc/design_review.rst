@@ -65,7 +65,8 @@ Findings on the plan
      - Each reset synchronized into the other domain, the crossing cleared on both sides while either reset is asserted,
        no acknowledge while the core is in reset.
      - Bench runs ``resets`` and ``crossing``: each reset alone and both together at minimum length, asserted in
-       each cycle of a transfer. State: passed.
+       each cycle of a transfer. The resets runs also release ``core_rst_n`` alone with ``core_clk`` stopped and at
+       10 ns against 4 ns, and check the edges of the access that waits for the core. State: passed.
    * - DR-8
      - Gated flops get no edge during reset and stay X; ``match_tready`` high at the first edge after reset lets a beat in.
      - medium
