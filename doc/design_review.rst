@@ -4,7 +4,7 @@ Design review
 The findings below were raised against the plan before design work, from the statement of work and the plan alone.
 Each finding carries the failing case that shows it, its severity, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column gives the result of the last run of that test or
-run, which is the release run release-1.0 unless the row names another.
+run, which is the release run of release 1.1 (commit ccce1d4) unless the row names another.
 
 Findings on the plan
 --------------------
@@ -50,7 +50,7 @@ Findings on the plan
      - Refit passes at one match per lane every four cycles, the tree recounted at 6,500 cells.
      - Per-unit cell and flop counts of the first synthesis against the plan (run record synthesis-1). State: the
        lanes (9,075 cells each) and the tree exceed the plan; the planned size is corrected to 65,000 cells in the
-       specification, section Cells, and the design stands at 64,865 (run release-1.0).
+       specification, section Cells, and the design stands at 64,865 (release run of release 1.1).
    * - DR-6
      - The kit's SRAM models OR each write into the old word and start at X.
      - high

@@ -4,9 +4,9 @@ Integration notes
 Zumaia-HGE is delivered as one flat hard macro for ASAP7. It is an L-shaped block of 237.06 × 194.40 µm with nine
 SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz), one active-low reset for
 each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
-handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.0
-(commit 91d0ecf, run release-1.0). A figure that names run signoff-2 was read on the earlier build of commit b8014a8
-and is repeated by the release run.
+handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.1
+(commit ccce1d4), which is byte for byte that of release 1.0 (commit 91d0ecf). A figure that names run signoff-2 was
+read on the earlier build of commit b8014a8 and is repeated by the release run.
 
 Outline
 -------
@@ -661,7 +661,7 @@ and the timing models give the pin a capacitance but no arc. ``scan_en`` reaches
 scan flops and clock gates through a buffer tree. ``make scan-enable-timing`` measures its arrival on the routed
 parasitics of the clock-tree script, with both clocks at 10 ns, the 5% derates, no case analysis on ``scan_en`` and a
 change of it launched at a ``core_clk`` edge at the pins (``scripts/scan_enable_timing.tcl``). The table is from the
-layout of run release-1.0. This is no sign-off check.
+layout of release 1.0, which release 1.1 equals byte for byte. This is no sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -828,12 +828,11 @@ checked.
 Sign-off
 --------
 
-Release 1.0 is commit 91d0ecf. A clean build of it ran ``make signoff`` and then the release run of sign-off on the
-same build (run record release-1.0). The release verdict is SIGNOFF FAIL, so the macro is not signed off. Every check
-passed except mutants, where 25 of 30 were caught against a bar of 26, and the whole run of ``make signoff`` gave
-SIGNOFF OPEN with mutants the only open check. The layout of that build is byte for byte the one that the earlier
-figures of these notes were read from, and its sign-off figures equal those of run signoff-2 but for the workload
-power (59.1 mW against 59.0, after the bench's new checks).
+Release 1.1 is commit ccce1d4. A clean build of it ran ``make signoff`` and then the release run of sign-off on the
+same build, and both ended in SIGNOFF PASS, so the macro is signed off at that commit. Release 1.0 (commit 91d0ecf)
+had failed its release run on mutants alone, 25 of 30 caught against a bar of 26. Release 1.1 adds the bench's
+reset tests at other clock ratios, which catch a 26th, and the reworked abstract and models' area. Its layout is byte
+for byte that of release 1.0, and its sign-off figures equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -847,7 +846,7 @@ power (59.1 mW against 59.0, after the bench's new checks).
      - passed, lane rate 0.4988
    * - mutants
      - mutants
-     - failed at release, 25 of 30 caught
+     - passed, 26 of 30 caught over all modules, 20 of 20 in control
    * - crossings
      - crossings, with the synchronizers and qualified buses of the register port and both resets
      - passed
@@ -862,7 +861,7 @@ power (59.1 mW against 59.0, after the bench's new checks).
      - power, ir
      - passed, 59.1 mW, drop 1.16%
    * - views and project
-     - rebuilt (the committed views equal those built), faults (19 planted faults), record
+     - rebuilt (the committed views equal those built), faults (22 planted faults), record
      - passed
    * - not applicable
      - antenna (the kit has no antenna rules), frozen, levels

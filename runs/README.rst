@@ -81,7 +81,7 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF OPEN: mutants (pending, 25 of 30)
-   * - release-1.0 (release run on the same build)
+   * - release-1.0 (release run of release 1.0 on the same build)
      - 91d0ecf
      - release sign-off
      - +0.034
@@ -90,6 +90,24 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF FAIL: mutants (25 of 30, bar 26)
+   * - make signoff on a clean build of release 1.1
+     - ccce1d4
+     - whole sign-off, both modes, views and own checks
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS (mutants 26 of 30)
+   * - release run of release 1.1 on the same build
+     - ccce1d4
+     - release sign-off
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS
 
 Records
 -------
@@ -102,4 +120,6 @@ Records
   paths by group and the slack from placement to sign-off.
 - ``release-1.0.rst``: the release run: commit, verdict, figures, run times and the views' checksums.
 - ``release-1.0-paths.txt``: the summary of every path group of the release run, written by ``make paths``.
+- ``release-1.1.rst``: release 1.1, signed off: what changed since 1.0, the mutants, the check table, figures, run
+  times and the views' checksums.
 - ``ci-checks.rst``: the flow's CI checks seen failing on bad inputs, and the CI run time.

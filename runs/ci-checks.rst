@@ -25,10 +25,11 @@ with the netlist of the current synthesis, and each stopped make with an error.
      - ``Error: power.tcl, 41 69997 supply pins are unconnected, such as _069186_/VSS ...``
 
 The scan shift simulation and the four-state reset check have targets that must fail (``scan-shift-broken`` and
-``xcheck-broken`` in tools/checks.mk). The floorplan check, the SLVT share, the scan chain length check, the view QA
-and the zero-branch proof are each planted with a fault under [[fault]] in signoff/zumaia_hge.toml, which sign-off's
-faults check runs (19 of 19 caught in run release-1.0). The clock-tree script has no planted fault. The equivalence
-job gave exit 2 (no answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
+``xcheck-broken`` in tools/checks.mk). The floorplan check, the SLVT share, the scan chain length check, the view QA and
+the zero-branch proof are each planted with a fault under [[fault]] in signoff/zumaia_hge.toml, which sign-off's faults
+check runs (19 of 19 caught in the release run of release 1.0, and 22 of 22 in that of release 1.1, whose view QA has
+three faults more and one replaced). The clock-tree script has no planted fault. The equivalence job gave exit 2 (no
+answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
 
 A clean clone of commit 08bce84 ran .ci/run in 445 s on this machine (CI=true, 8 threads), and passed. One of
 commit 72dd03d had taken 625 s beside a whole sign-off run.

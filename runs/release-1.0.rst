@@ -1,5 +1,5 @@
-release-1.0: release run on a clean build of commit 91d0ecf
-===========================================================
+Release 1.0 (commit 91d0ecf): release run on a clean build
+==========================================================
 
 Release 1.0 of Zumaia-HGE is commit 91d0ecf. A fresh clone of it, with build/ a link to an empty folder and an empty
 HOME, ran these commands on eight threads, one after the other on the same build::
