@@ -31,7 +31,6 @@ check runs (19 of 19 caught in the release run of release 1.0, and 22 of 22 in t
 three faults more and one replaced). The clock-tree script has no planted fault. The equivalence job gave exit 2 (no
 answer) on a netlist with one AND2 changed to OR2, which fails make, since only exit 0 passes.
 
-A clean clone of commit ccce1d4, release 1.1, ran .ci/run in 509 s on this machine (CI=true, 8 threads, HOME
-unset to a folder that does not exist), and passed, with mutants now passing in CI too (279 s). Before it, a clean
-clone of commit 08bce84 ran .ci/run in 445 s and passed. One of
-commit 72dd03d had taken 625 s beside a whole sign-off run.
+A clean clone of commit ccce1d4, release 1.1, ran .ci/run in 509 s on this machine, with an environment of only
+PATH and CI=true and on 8 threads, and passed. Its mutants check now passes as well (279 s). A clean clone of commit
+08bce84 had run it in 445 s, and one of commit 72dd03d in 625 s beside a whole sign-off run.
