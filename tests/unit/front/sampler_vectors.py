@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Write the sampler unit test's vectors (64-bit hex words) from the reference model."""
+import argparse
 import pathlib
 import random
 import sys
@@ -35,6 +36,9 @@ def cases():
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("output", type=pathlib.Path, help="vector file to write")
+    output = parser.parse_args().output
     words = []
     all_cases = list(cases())
     words.append(len(all_cases))
@@ -47,7 +51,7 @@ def main():
         words += [case["seed"], case["sched_len"], case["frame_n"], case["max_draws"], len(case["schedule"])]
         words += case["schedule"]
         words += draws
-    pathlib.Path(sys.argv[1]).write_text("".join(f"{word:016x}\n" for word in words))
+    output.write_text("".join(f"{word:016x}\n" for word in words))
 
 
 if __name__ == "__main__":
