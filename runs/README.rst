@@ -90,6 +90,15 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF FAIL: mutants (25 of 30, bar 26)
+   * - mutants-1.1 (bench, coverage and mutants on an output folder of their own)
+     - fe30469
+     - function checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - SIGNOFF PARTIAL: mutants 26 of 30 passed, so the pending row was removed (ccce1d4)
    * - make signoff on a clean build of release 1.1
      - ccce1d4
      - whole sign-off, both modes, views and own checks
