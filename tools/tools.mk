@@ -38,6 +38,10 @@ $(LAYOUT_DIR)/$(1).def: $(call stamp,$(if $(2),$(LAYOUT_DIR)/$(2).def,$(NETLIST)
 	  || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing|No valid ports? found' $(LAYOUT_DIR)/$(1).log
 endef
+# A make that only reads a finished layout, such as the ECO's, sets
+# LAYOUT_STAGES=0, so that no stage is ever rebuilt into its folder.
+LAYOUT_STAGES ?= 1
+ifeq ($(LAYOUT_STAGES),1)
 $(eval $(call layout_stage,floorplan,))
 $(eval $(call layout_stage,pins,floorplan))
 $(eval $(call layout_stage,power,pins))
@@ -51,6 +55,7 @@ $(eval $(call layout_stage,route,groute))
 $(eval $(call layout_stage,eco,route))
 $(eval $(call layout_stage,final,eco))
 $(LAYOUT_DIR)/stitch.def $(LAYOUT_DIR)/final.def: $(call stamp,flow/chains.tcl)
+endif
 include tools/equivalence.mk
 
 # hand-off views of the routed block
