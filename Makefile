@@ -29,6 +29,7 @@ all: gds
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
@@ -140,6 +141,7 @@ slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
 # Every check runs, and the target fails at the end if any of them failed.
+# Release 1.1 is rebuilt and judged first, then ECO 1 on its routed database.
 signoff: gds
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -151,6 +153,7 @@ signoff: gds
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -163,6 +166,8 @@ ci:
 	$(MAKE) check-f2q
 	$(MAKE) unit-benches
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def

@@ -58,15 +58,15 @@ from = ["u_regport_core.complete_rdata"]
 reason = "read data held stable from the completion toggle until the next request; captured in reg_clk only after the synchronized toggle is seen"
 
 [[rebuilt]]
-committed = "views/zumaia_hge.lef"
+committed = "views/release-1.1/zumaia_hge.lef"
 built = "build/views/zumaia_hge.lef"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.lib"
+committed = "views/release-1.1/zumaia_hge_*.lib"
 built = "build/views/zumaia_hge_*.lib"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.sdc"
+committed = "views/release-1.1/zumaia_hge_*.sdc"
 built = "build/views/zumaia_hge_*.sdc"
 
 [[fault]]
