@@ -103,12 +103,11 @@ eco-check-floorplan: $(ECO_LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
 # the routed layout with the ECO's cells marked
-doc/eco1_cells.png: $(ECO_LAYOUT_DIR)/final.def eco/picture.tcl
+doc/eco1_cells.png: $(ECO_LAYOUT_DIR)/final.def scripts/unit_map.py eco/picture.py
 	mkdir -p $(ECO_DIR)/picture
-	PICTURE_DEF=$< PICTURE_CELLS=$(ECO_LAYOUT_DIR)/eco_cells.txt PICTURE=$(ECO_DIR)/picture/eco1_cells.png \
-	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -threads $(THREADS) -exit eco/picture.tcl \
-	  > $(ECO_DIR)/picture/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture/picture.log; exit 1; }
-	grep 'cells marked' $(ECO_DIR)/picture/picture.log
+	UNITPIC_DEF=$< UNITPIC_DIR=$(ECO_DIR)/picture timeout 600 openroad -python -no_init -threads 1 scripts/unit_map.py \
+	  > $(ECO_DIR)/picture/map.log 2>&1 || { tail -20 $(ECO_DIR)/picture/map.log; exit 1; }
+	python3 eco/picture.py $(ECO_DIR)/picture $(ECO_LAYOUT_DIR)/eco_cells.txt $(ECO_DIR)/picture/eco1_cells.png
 	cp $(ECO_DIR)/picture/eco1_cells.png $@
 
 # The configuration names each cell that the ECO removed and each register that

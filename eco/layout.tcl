@@ -443,7 +443,10 @@ write_chains $layout/chains.tsv
 set handle [open $layout/eco_cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [$inst getName]]} {
-        puts $handle "added [plain [$inst getName]] [[$inst getMaster] getName]"
+        set box [$inst getBBox]
+        puts $handle [format "added %s %s %.3f %.3f %.3f %.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 }
 foreach name $removed {
