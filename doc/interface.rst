@@ -236,13 +236,47 @@ and ``result_tready`` are both high, and the next beat is presented from that ed
      - h32
      - FP32
    * - 8
-     - inlier count
-     - Unsigned, zero-extended to 32 bits. ``result_tlast`` is high on this beat only.
+     - count beat
+     - Fields below. ``result_tlast`` is high on this beat only.
 
 h33 is 1 and is not sent. Each coefficient is a signed 16-bit code q with value q x 2\ :sup:`-13` (range -4 to just
 below 4), converted exactly to FP32, and a zero code is sent as +0 (0x00000000). A frame of fewer than four matches gives
-the identity (h11 = h22 = 1.0, all others +0) with count 0, without estimation. The coefficients and count are bit-exact
-against the reference model.
+the identity (h11 = h22 = 1.0, all others +0) with count 0, without estimation.
+
+The count beat tells how the estimate ended, so that a reader can pair the stop with its result even after the
+statistics registers have cleared for the next frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Bits
+     - Field
+     - Value
+   * - [11:0]
+     - inlier count
+     - Unsigned, the count of the result's coefficients.
+   * - [13:12]
+     - stop reason
+     - 0: fewer than four matches, no estimation. 1: the stopping rule. 2: the draw limit (MAX_DRAWS draws made). 3 is
+       never sent.
+   * - [15:14]
+     - reserved
+     - 0.
+   * - [31:16]
+     - hypotheses
+     - Unsigned, the hypotheses compared outside refits in that frame, as STAT_HYPOTHESES counts them (the k of the
+       stopping rule). 0 for a frame of fewer than four matches.
+
+When the hypothesis of the last draw that MAX_DRAWS allows meets the stopping rule, the reason is 1. MAX_DRAWS = 0 on a
+frame of four or more matches gives reason 2 with no hypotheses. The hypothesis count never exceeds MAX_DRAWS (see the
+specification, section Frames and results), so 16 bits hold it whole. The fields are taken with the result when the
+estimator hands it to the result unit, so a result that waits for ``result_tready`` while the next frame is estimated
+keeps its own, and a frame of fewer than four matches sends zeros whatever the statistics hold. The coefficients and
+every field of the count beat are bit-exact against the reference model.
+
+Version 1 of the block (release 1.1) sent the inlier count zero-extended to 32 bits in beat 8, and ID_STATUS read
+0x5A484710. Everything else is the same in both versions.
 
 Register port
 -------------
@@ -282,8 +316,8 @@ Registers marked RAZ/WI read as zero and ignore writes. Writes to read-only regi
    * - 0x000
      - ID_STATUS
      - RO
-     - 0x5A484710
-     - [31:8] identifier 0x5A4847, [7:4] version 1, [3:1] 0, [0] CORE_READY
+     - 0x5A484720
+     - [31:8] identifier 0x5A4847, [7:4] version 2, [3:1] 0, [0] CORE_READY
    * - 0x001
      - CTRL
      - RW

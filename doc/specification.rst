@@ -125,6 +125,12 @@ Number formats
    * - inlier count
      - 12 bits unsigned
      - 0 to 2,048.
+   * - stop reason
+     - 2 bits unsigned
+     - 0 no estimation, 1 stopping rule, 2 draw limit.
+   * - hypothesis count k
+     - 16 bits unsigned
+     - 0 to MAX_DRAWS.
    * - result coefficients
      - FP32
      - the exact value of the Q2.13 code, +0 for code 0.
@@ -499,11 +505,12 @@ Defining sequence
 -----------------
 
 N is the number of matches of the frame. If N < 4 the result is the identity (h11 = h22 = 1.0, the other coefficients
-0.0) with count 0, and it is produced at once. Otherwise the result is defined by this sequence::
+0.0) with count 0, stop reason 0 and no hypotheses, and it is produced at once. Otherwise the result is defined by this
+sequence::
 
     best = identity, best_count = 0, k = 0, d = 0
     loop:
-        if d == MAX_DRAWS: break
+        if d == MAX_DRAWS: reason = 2; break
         draw a sample;  d = d + 1
         solve it (minimal solve);  if rejected: continue
         c = count(H);  k = k + 1
@@ -515,8 +522,8 @@ N is the number of matches of the frame. If N < 4 the result is the identity (h1
                 c' = count(H')
                 if c' > best_count:  best, best_count, Hcur = H', c', H'
                 else: break
-        if best_count > 0 and k * best_count^4 * 256 >= STOP_LOG * N^4: break
-    result = best as FP32, best_count
+        if best_count > 0 and k * best_count^4 * 256 >= STOP_LOG * N^4: reason = 1; break
+    result = best as FP32, best_count, reason, k
 
 The stopping rule is the usual confidence test k ≥ ln(1/η) / ε\ :sup:`4` with ε = best_count / N, in exact integers.
 It is checked after every scored hypothesis, new best or not. The default STOP_LOG of 0x049B is ln 100 in Q8.8
@@ -581,6 +588,16 @@ The result unit holds one result. A frame that ends while an earlier result stil
 estimated at once, and its result waits in the estimator until the earlier result's ninth beat has gone.
 ``match_tready`` stays low from the end of that estimation until its result has moved to the result stream, so at
 most one result waits behind another. The beats of a result are listed in the interface document.
+
+The count beat carries the result's inlier count, the stop reason and k, the hypotheses compared outside refits. The
+reason is 1 when the stopping rule ended the sequence, 2 when the draw limit did, and 0 for a frame of fewer than four
+matches, which also sends k = 0. The rule is checked after each hypothesis and the limit only before the next draw, so
+a hypothesis of the last allowed draw that meets the rule gives reason 1. Every compared hypothesis comes from its own
+draw, and draws made ahead of a stop are never compared, so k ≤ d ≤ MAX_DRAWS ≤ 65,535 and the 16 bits of the field hold
+k whole without saturation. The control latches whether the rule fired, and the reason and k enter the result unit
+together with the coefficients, in the cycle in which the estimator hands the result over. A result that waits for
+``result_tready`` while the next frame is estimated therefore keeps the reason and k of its own frame, although the
+statistics counters have cleared and count again.
 
 Statistics
 ==========

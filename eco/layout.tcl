@@ -439,6 +439,21 @@ if {$markers} {
     error "$markers routing markers, see $layout/final_drc.rpt"
 }
 write_chains $layout/chains.tsv
+set new_names [lmap inst $new_registers {plain [$inst getName]}]
+set chained 0
+set handle [open $layout/chains.tsv]
+foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+    lassign [split $line \t] chain position name
+    if {$name ni $new_names} continue
+    if {$chain == $scan_chains - 1} {
+        error "new register $name is on the reg_clk chain"
+    }
+    incr chained
+}
+close $handle
+if {$chained != [llength $new_names]} {
+    error "$chained of [llength $new_names] new registers are on a chain"
+}
 
 set handle [open $layout/eco_cells.txt w]
 foreach inst [$block getInsts] {
