@@ -6,7 +6,9 @@ an output port) is simulated over 6,144 random patterns of its cone's boundary
 (register outputs, input ports and memory outputs), which are named alike in both
 netlists. An endpoint whose patterns differ, or that only the new netlist has,
 is changed. The new netlist's cones of the changed endpoints are written as the
-ECO plan that the layout script applies.
+ECO plan that the layout script applies. A net of a cone that equals a net of the
+routed database on every pattern is taken from the database and not copied; the
+equivalence check of the final netlist with the new one proves the result.
 """
 import argparse
 import gzip
@@ -75,9 +77,9 @@ def parse_netlist(path):
             else:
                 ports[name] = direction
     instances = {}
-    pattern = re.compile(r"^\s+(\w+)\s+(\\\S+|\w+)\s*\(\s*\n(.*?)\n\s*\);", re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
     for master, name, body in pattern.findall(text):
-        if master in ("module", "input", "output", "wire"):
+        if master in ("module", "input", "output", "wire", "assign"):
             continue
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)", body):
@@ -179,12 +181,12 @@ def simulate(netlist, net, memo, compiled):
     return memo[net]
 
 
-def cone(netlist, net):
-    """Gates of the cone behind net, in the order that drives each before its loads."""
+def cone(netlist, net, stops=()):
+    """Gates of the cone behind net, in the order that drives each before its loads, up to the nets in stops."""
     gates, order, stack = set(), [], [(net, False)]
     while stack:
         current, done = stack.pop()
-        if netlist.boundary(current) is not None:
+        if netlist.boundary(current) is not None or current in stops:
             continue
         name = netlist.driver[current][0]
         if done:
@@ -219,6 +221,7 @@ def main():
     parser.add_argument("--release", required=True, help="netlist of the frozen design")
     parser.add_argument("--reference", required=True, help="netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--routed", help="netlist of the routed database, whose nets the copied cones may reuse")
     parser.add_argument("--plan", required=True, help="ECO plan to write, as a Tcl dict")
     parser.add_argument("--report", required=True, help="count to write (text)")
     args = parser.parse_args()
@@ -231,7 +234,7 @@ def main():
     release = Netlist(args.release, cells)
     reference = Netlist(args.reference, cells)
     for netlist in (release, reference):
-        unknown = sorted({m for m, _ in netlist.instances.values() if not SEQUENTIAL.match(m) and m not in cells})
+        unknown = sorted({m for m, p in netlist.instances.values() if p and not SEQUENTIAL.match(m) and m not in cells})
         if unknown:
             sys.exit("cones: no function for %s" % ", ".join(unknown))
 
@@ -251,13 +254,40 @@ def main():
         for gate in cone(reference, new_ends[endpoint]):
             if gate not in gates:
                 gates.append(gate)
+    count_gates = len(gates)
+
+    # The copy stops at each net of the cones that a net of the routed database
+    # equals on every pattern, and takes that net instead. Constants are copied.
+    reused = {}
+    if args.routed:
+        routed = Netlist(args.routed, cells)
+        unknown = sorted({m for m, p in routed.instances.values() if p and not SEQUENTIAL.match(m) and m not in cells})
+        if unknown:
+            sys.exit("cones: no function for %s" % ", ".join(unknown))
+        routed_memo, by_pattern = {}, {}
+        for net in sorted(routed.driver):
+            if routed.boundary(net) is None and net not in routed.ports:
+                by_pattern.setdefault(simulate(routed, net, routed_memo, compiled), net)
+        for gate in gates:
+            master, pins = reference.instances[gate]
+            for pin in reference.output_pins(master, pins):
+                value = simulate(reference, pins[pin], new_memo, compiled)
+                if value not in (0, MASK) and value in by_pattern:
+                    reused[pins[pin]] = by_pattern[value]
+        gates = []
+        for endpoint in changed + new:
+            if new_ends[endpoint] in reused:
+                continue
+            for gate in cone(reference, new_ends[endpoint], reused):
+                if gate not in gates:
+                    gates.append(gate)
 
     # the plan names each boundary, so the layout script finds it by register name
     nets = {}
     for gate in gates:
         master, pins = reference.instances[gate]
         for pin, net in pins.items():
-            nets.setdefault(net, reference.boundary(net))
+            nets.setdefault(net, "net:" + reused[net] if net in reused else reference.boundary(net))
     registers = []
     for key in new_registers:
         name = reference.keys[key]
@@ -267,7 +297,11 @@ def main():
                                                 if SEQUENTIAL.match(m) and p.get("CLK") == pins["CLK"]
                                                 and register_key(other) not in new_registers)})
         for net in pins.values():
-            nets.setdefault(net, reference.boundary(net))
+            nets.setdefault(net, "net:" + reused[net] if net in reused else reference.boundary(net))
+    for change in changed:
+        net = new_ends[change]
+        if net in reused:
+            nets.setdefault(net, "net:" + reused[net])
     plan = {
         "changed": [{"endpoint": e, "net": new_ends[e]} for e in changed],
         "new_registers": registers,
@@ -276,7 +310,7 @@ def main():
     }
     pathlib.Path(args.plan).write_text("set plan " + tcl(plan) + "\n")
 
-    count = len(new_registers) + len(changed_registers) + len(gates)
+    count = len(new_registers) + len(changed_registers) + count_gates
     lines = [
         "release netlist   %s: %d cells" % (args.release, len(release.instances)),
         "reference netlist %s: %d cells" % (args.reference, len(reference.instances)),
@@ -285,10 +319,12 @@ def main():
         "changed registers %d" % len(changed_registers),
         "changed ports     %d" % len([e for e in changed if e.startswith("port:")]),
         "removed endpoints %d" % len(removed),
-        "cone gates        %d" % len(gates),
+        "cone gates        %d" % count_gates,
         "count             %d" % count,
         "target            cells_added <= %d, cells_removed <= %d, nets_rerouted <= %d, cells_moved = 0"
         % (2 * count, 2 * count, 2 * count),
+        "copied gates      %d, %d cone nets taken from the routed netlist%s"
+        % (len(gates), len(reused), "" if args.routed else " (no routed netlist given)"),
         "",
         "new:",
     ] + ["  " + e for e in new_registers] + ["changed:"] + ["  " + e for e in changed] \

@@ -39,7 +39,8 @@ $(ECO_NETLIST): $(ECO_SRC)/applied.txt $(call stamp,$(FUNC_SDC) constraints/cros
 	printf '%s\n' $(ECO_RTL) > $(ECO_SYNTH_DIR)/files.f
 	$(call synth_run,$(ECO_SYNTH_DIR),0)
 
-# difference from the release netlist, and the plan of the layout script
+# difference from the release netlist, and the plan of the layout script, which
+# reuses the nets of the routed database that equal nets of the new cones
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -50,10 +51,10 @@ ECO_PLAN := $(ECO_DIR)/diff/plan.tcl
 eco-count: $(ECO_PLAN)
 	cat $(ECO_DIR)/diff/count.txt
 
-$(ECO_PLAN): $(call stamp,$(NETLIST) $(ECO_NETLIST) eco/cones.py)
+$(ECO_PLAN): $(call stamp,$(NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/final.v eco/cones.py)
 	mkdir -p $(@D)
-	python3 eco/cones.py --release $(NETLIST) --reference $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	  --plan $@ --report $(@D)/count.txt
+	python3 eco/cones.py --release $(NETLIST) --reference $(ECO_NETLIST) --routed $(LAYOUT_DIR)/final.v \
+	  --liberty $(ECO_LIBERTY) --plan $@ --report $(@D)/count.txt
 
 # the ECO stage on the routed database of release 1.1
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout

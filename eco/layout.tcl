@@ -83,6 +83,15 @@ proc new_net {} {
 
 proc boundary_net {source} {
     global block sequential
+    if {[regexp {^net:(.*)$} $source -> name]} {
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL"} {
+                return $net
+            }
+        }
+        error "boundary $source: no such net in the database"
+    }
     if {[regexp {^port:(.*)$} $source -> port]} {
         set bterm [$block findBTerm $port]
         set net [$bterm getNet]
@@ -243,6 +252,62 @@ for {set round 0} {$round < 4} {incr round} {
         dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
 }
+# clocks
+# A new register takes the leaf net of the nearest register that the reference
+# netlist clocks from the same net, so the result buffer's registers stay
+# behind its clock gate. A leaf takes at most two new registers, and each
+# register goes beside its leaf's buffer, so that the leaf keeps the insertion
+# delay and slew of its siblings.
+set leaf_load [dict create]
+foreach inst $new_registers register [dict get $plan new_registers] {
+    lassign [dict get $position [$inst getName]] x y
+    set best ""
+    foreach peer [dict get $register clock_peers] {
+        if {![dict exists $sequential $peer]} continue
+        set other [dict get $sequential $peer]
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {[dict exists $leaf_load $leaf] && [dict get $leaf_load $leaf] >= 2} continue
+        lassign [center $other] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock peer of [$inst getName] in the database"
+    }
+    set peer [lindex $best 1]
+    set net [[$peer findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $net
+    dict incr leaf_load [$net getName]
+    set buffer [$net getFirstOutput]
+    if {$buffer ne "NULL"} {
+        dict set position [$inst getName] [center [$buffer getInst]]
+    }
+    puts "eco: [$inst getName] clocked with [$peer getName] from [$net getName]"
+}
+foreach inst $new_gates {
+    lassign [dict get $position [$inst getName]] sum_x sum_y
+    set count 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {$name eq [$inst getName]} continue
+            if {[dict exists $position $name]} {
+                lassign [dict get $position $name] x y
+            } else {
+                lassign [center [$other getInst]] x y
+            }
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 foreach inst $new_cells {
     lassign [dict get $position [$inst getName]] x y
     $inst setLocation $x $y
@@ -267,36 +332,6 @@ global_connect
 lock_start_cells
 detailed_placement
 unlock_start_cells
-
-# clocks
-# A new register takes the leaf net of the nearest register that the reference
-# netlist clocks from the same net, so the result buffer's registers stay
-# behind its clock gate. A leaf takes at most two new registers, so that its
-# buffer keeps the insertion delay of its siblings.
-set leaf_load [dict create]
-foreach inst $new_registers register [dict get $plan new_registers] {
-    lassign [center $inst] x y
-    set best ""
-    foreach peer [dict get $register clock_peers] {
-        if {![dict exists $sequential $peer]} continue
-        set other [dict get $sequential $peer]
-        set leaf [[[$other findITerm CLK] getNet] getName]
-        if {[dict exists $leaf_load $leaf] && [dict get $leaf_load $leaf] >= 2} continue
-        lassign [center $other] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $other]
-        }
-    }
-    if {$best eq ""} {
-        error "no clock peer of [$inst getName] in the database"
-    }
-    set peer [lindex $best 1]
-    set net [[$peer findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $net
-    dict incr leaf_load [$net getName]
-    puts "eco: [$inst getName] clocked with [$peer getName] from [$net getName]"
-}
 
 # scan
 # A new register joins the core_clk chain of the nearest start register and

@@ -64,12 +64,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 on the routed database of release 1.1: the result's count beat carries the stop reason and the hypothesis count"
 except = [
   # gates of the count beat's old cones that the new cones left without a load
-  "_093442_", "_103133_", "_107752_", "_107952_", "_107953_", "_111680_", "_111718_", "_111733_", "_111734_",
-  "_111735_", "_111736_", "_111737_", "_116189_", "_116190_", "_116191_", "_116192_", "_116195_", "_116204_",
-  "_116211_", "_116212_", "_116213_", "_116214_", "_116215_", "_116216_", "_116217_", "_116218_", "_116219_",
-  "_116220_", "_116221_", "_116222_", "_116223_", "_116224_", "_116251_", "_116252_", "_116255_", "_116256_",
-  "_116257_", "_116258_", "_116259_", "_116260_", "_116261_", "_116262_", "_116263_", "_116264_", "_116265_",
-  "_116266_", "_116267_", "_116268_", "_116269_", "_116270_", "hold12852", "rebuffer3904", "rebuffer3926",
+  "_093442_", "_103133_", "_107752_", "_107952_", "_107953_", "_111734_", "_111735_", "_111736_", "_111737_",
+  "_116195_", "_116251_", "_116252_", "_116255_", "_116256_", "_116257_", "_116258_", "_116259_", "_116260_",
+  "_116261_", "_116262_", "_116267_", "_116268_", "_116269_", "_116270_", "hold12852", "rebuffer3926",
   # the new registers, each an added sink of the result buffer's or the control's clock tree
   "u_core.u_control.rule_stop$_SDFFE_PP0P_", "u_core.u_result.hyps[0]$_SDFF_PP0_",
   "u_core.u_result.hyps[1]$_SDFF_PP0_", "u_core.u_result.hyps[2]$_SDFF_PP0_", "u_core.u_result.hyps[3]$_SDFF_PP0_",
@@ -80,6 +77,24 @@ except = [
   "u_core.u_result.hyps[14]$_SDFF_PP0_", "u_core.u_result.hyps[15]$_SDFF_PP0_",
   "u_core.u_result.reason[0]$_SDFF_PP0_", "u_core.u_result.reason[1]$_SDFF_PP0_",
 ]
+
+# targets of the ECO, twice the count of its difference from the release netlist
+# (make eco-count: 19 new and 20 changed registers with 519 gates in their cones)
+[[goal]]
+figure = "cells_added"
+max = 1116
+
+[[goal]]
+figure = "cells_removed"
+max = 1116
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1116
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[rebuilt]]
 committed = "views/zumaia_hge.lef"
