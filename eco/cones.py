@@ -7,8 +7,9 @@ an output port) is simulated over 6,144 random patterns of its cone's boundary
 netlists. An endpoint whose patterns differ, or that only the new netlist has,
 is changed. The new netlist's cones of the changed endpoints are written as the
 ECO plan that the layout script applies. A net of a cone that equals a net of the
-routed database on every pattern is taken from the database and not copied; the
-equivalence check of the final netlist with the new one proves the result.
+routed database on every pattern, and on eight more families of them, and that
+depends on the same boundaries, is taken from the database and not copied; the equivalence check of the final netlist
+with the new one proves the result.
 """
 import argparse
 import gzip
@@ -143,9 +144,12 @@ class Netlist:
         return found
 
 
+FAMILY = ""
+
+
 def pattern_of(name):
     """A third of the patterns uniform, a third with one bit in 16 set, a third with one in 16 clear."""
-    source = random.Random(name)
+    source = random.Random(name + FAMILY)
     third = WIDTH // 3
     words = [source.getrandbits(third) for _ in range(9)]
     sparse = words[1] & words[2] & words[3] & words[4]
@@ -177,6 +181,31 @@ def simulate(netlist, net, memo, compiled):
         values = {p: memo[pins[p]] for p in inputs if p in pins}
         values["MASK"] = MASK
         memo[current] = eval(compiled[(master, pin)], {}, values) & MASK
+        stack.pop()
+    return memo[net]
+
+
+def support(netlist, net, memo):
+    """The cone boundaries that net depends on."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        boundary = netlist.boundary(current)
+        if boundary is not None:
+            memo[current] = frozenset([boundary])
+            stack.pop()
+            continue
+        name, _ = netlist.driver[current]
+        master, pins = netlist.instances[name]
+        inputs = [pins[p] for p in netlist.cells[master][0] if p in pins]
+        missing = [n for n in inputs if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*(memo[n] for n in inputs))
         stack.pop()
     return memo[net]
 
@@ -274,6 +303,19 @@ def main():
                 value = simulate(reference, pins[pin], new_memo, compiled)
                 if value not in (0, MASK) and value in by_pattern:
                     reused[pins[pin]] = by_pattern[value]
+
+        # each pair must depend on the same boundaries, and agree on eight more
+        # families of patterns
+        reference_support, routed_support = {}, {}
+        reused = {net: other for net, other in reused.items()
+                  if support(reference, net, reference_support) == support(routed, other, routed_support)}
+        global FAMILY
+        for family in range(1, 9):
+            FAMILY = "#%d" % family
+            reference_memo, routed_memo = {}, {}
+            reused = {net: other for net, other in reused.items()
+                      if simulate(reference, net, reference_memo, compiled) == simulate(routed, other, routed_memo, compiled)}
+        FAMILY = ""
         gates = []
         for endpoint in changed + new:
             if new_ends[endpoint] in reused:
