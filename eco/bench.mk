@@ -19,7 +19,7 @@ eco-unit-benches: eco-src
 	@mkdir -p $(UNIT_DIR); \
 	rm -f $(UNIT_DIR)/summary.txt; \
 	status=0; \
-	cd $(ECO_SRC); \
+	cd $(ECO_SRC) || exit 1; \
 	$(call unit_bench,core,-f tests/unit/ctrl/core.f,tb_core,+case=workload,BENCH PASS,lane_rate over) \
 	$(call unit_bench,port,-f tests/unit/port/port.f,port_tb,,BENCH PASS,^accesses|^latency) \
 	$(call unit_bench,result,-f tests/unit/result/result.f,tb_result,,TEST PASS,^result:) \
@@ -49,7 +49,7 @@ eco-result-broken: eco-src
 	  > $(UNIT_DIR)/$(ECO_BROKEN)/result.f; \
 	rm -f $(UNIT_DIR)/summary.txt; \
 	status=0; \
-	cd $(ECO_SRC); \
+	cd $(ECO_SRC) || exit 1; \
 	$(call unit_bench,result_$(ECO_BROKEN),-f $(UNIT_DIR)/$(ECO_BROKEN)/result.f,tb_result,,TEST PASS,^result:) \
 	exit $$status
 

@@ -79,7 +79,7 @@
 -       behind the result have loaded and estimated.
 +       behind the result have loaded and estimated. Then four frames with ``result_tready`` held low, and released for
 +       exactly one result at a time: the first result waits while the second frame is estimated, the second waits at
-+       the port while the third is estimated and the third while the short fourth frame clears the statistics (E1-7).
++       the port while the third is estimated and the third while the short fourth frame clears the statistics (EC-1).
 +       The four end by the rule, the draw limit, the rule and no estimation, with different counts and hypotheses.
     * - ``+test=random +seed=2``
       - random_b
@@ -91,12 +91,31 @@
 +One run stands outside sign-off, because it simulates about 29 million ``core_clk`` cycles. ``+test=count_max``
 +sends the case count_max, a four-match frame with INLIER_THR = 0 and MAX_DRAWS = 65,535, so that no hypothesis
 +scores and the stopping rule is never evaluated. Its count beat must read 0xFFFF2000 and STAT_HYPOTHESES 65,535
-+(E1-1). ``make eco-count-max`` runs it on the RTL in the simulator.
++(EC-2). ``make eco-count-max`` runs it on the RTL in the simulator.
 +
  The reset test works through these steps, checking the results of every frame.
  
  #. ``core_rst_n`` alone in mid-frame, at four phases of ``core_clk`` (0.1, 0.3, 0.7 and 0.9 of the period after the
-@@ -327,6 +352,10 @@
+@@ -270,7 +295,17 @@
+ Measured
+ --------
+ 
+-On the RTL at the default parameters, every run passes in Verilator (sign-off's bench check in the release run of release 1.1). With
++On the patched RTL of version 2, every run passes in Verilator in sign-off's bench check of the ECO's configuration,
++whose twelve runs simulate for 17.7 s together. The count_max run passes in the simulator in 41 s and ends after
++28,825,845 ``core_clk`` cycles. Three bad copies of the patched RTL were run through the bench: one that answers
++the draw limit before the rule fails the small, workload, refits and backpressure runs at the count beat, one whose
++result stage sends the hypotheses and stop reason at its inputs instead of those taken at the load fails the
++backpressure run at each held result, and one that keeps twelve bits of the count passes every sign-off run and fails
++count_max. A copy that exchanges bits 15 and 14 of the count passes count_max too, since 65,535 has every bit set,
++and only the result unit bench finds it.
++
++The rest of this section was measured on the RTL of release 1.1 with its bench. On the RTL at the default
++parameters, every run passes in Verilator (sign-off's bench check in the release run of release 1.1). With
+ the bench of release 1.0 the small, refits, resets and workload runs were also run in the four-state simulator, and
+ pass there. The resets test with slow and stopped ``core_clk`` has not been run in the four-state simulator. The twelve
+ Verilator runs take 15 to 17 s one after another on one core, depending on the load of the machine (the longest, the
+@@ -327,6 +362,10 @@
       - ``port/port.f``, ``port_tb``
       - in the bench
       - ``BENCH PASS``
@@ -107,20 +126,20 @@
     * - score
       - ``score/score.f``, ``tb_score``
       - ``score/gen_vectors.py``
-@@ -343,3 +372,13 @@
+@@ -343,3 +382,13 @@
  The core bench reads its case from tests/cases, so the target writes the workload case again into build/unit/core
  only to compare it with the committed files, and fails if they differ. Vectors already in place are kept, so that a
  damaged copy in another folder (``make unit-benches UNIT_DIR=build/unit-bad``) is run as it stands.
 +
 +The result bench loads 3,000 results into ``hge_result`` with random ``result_tready`` and checks every beat bit for
-+bit (E1-1). Each result has its own stop reason (0, 1 and 2 in turn) and a 16-bit hypothesis count, first each bit
++bit (EC-2). Each result has its own stop reason (0, 1 and 2 in turn) and a 16-bit hypothesis count, first each bit
 +alone and each bit cleared alone, then all ones and random counts, so that a count cut to twelve bits or two
 +exchanged bits fail it. Loads offered while the stage is full, and the load inputs between loads, carry other
 +values that must not reach the port.
 +
 +In the patched copy the core, port and result benches run from the copy's root (``make eco-unit-benches``), so that
 +the core bench reads the copy's regenerated workload case. The port bench, and the four-state check of
-+tests/xcheck (``make eco-xcheck``), expect version 2 in ID_STATUS (E1-2).
++tests/xcheck (``make eco-xcheck``), expect version 2 in ID_STATUS (EC-3).
 --- a/tb/hge_tb_pkg.sv
 +++ b/tb/hge_tb_pkg.sv
 @@ -26,7 +26,8 @@
@@ -156,16 +175,16 @@
    int unsigned seed = 1;
    real watchdog_ns = 4.0e6;
    bit verbose = 1'b0;
-@@ -323,6 +324,9 @@
-   int results_since_reset = 0;
+@@ -324,6 +325,9 @@
    logic sink_stalled = 1'b0;
    logic [31:0] stalled_data = '0;
+   logic stalled_last = 1'b0;
 +  logic [31:0] received_count [0:MAX_RECORDS-1];
 +  bit received [0:MAX_RECORDS-1];
 +  int stop_reasons_seen [0:3] = '{0, 0, 0, 0};
-   logic stalled_last = 1'b0;
    longint result_start_cycle = 0;
  
+   // no beat may enter between the end of a frame and its result
 @@ -533,6 +537,8 @@
      check(result_tdata === expected,
            $sformatf("case %s frame %0d result %s: expected %h, seen %h", case_name, record, beat_name(sink_beat),
@@ -259,7 +278,7 @@
      reg_write(ID_STATUS, 32'h0);
      reg_expect(ID_STATUS, ID_WORD | CORE_READY, "after a write");
      reg_write(STATUS, 32'hFFFF_FFFF);
-@@ -1434,6 +1479,82 @@
+@@ -1434,6 +1479,83 @@
      wait_core_cycles(1000);
      sink_mode = SINK_TOGGLE;
      wait_traffic(1.0e6, "random_a with the result held");
@@ -275,6 +294,7 @@
 +    sink_mode = SINK_HOLD;
 +  endtask
 +
++  // the last hypothesis may still start four refits of about 450 cycles each
 +  task automatic wait_estimated(input int record);
 +    logic [31:0] word;
 +    int model;
@@ -284,7 +304,7 @@
 +      if (word === case_statistics[model])
 +        break;
 +    end
-+    wait_core_cycles(300);
++    wait_core_cycles(3000);
 +  endtask
 +
 +  // Each result waits at the port while the next frame is estimated, so the statistics hold another
@@ -342,7 +362,7 @@
    endtask
  
    task automatic test_random();
-@@ -1822,6 +1943,7 @@
+@@ -1822,6 +1944,7 @@
      clocks_set = 1'b1;
  
      void'($value$plusargs("test=%s", test_name));
@@ -350,7 +370,7 @@
      void'($value$plusargs("seed=%d", seed));
      verbose = $test$plusargs("verbose");
      seed_random(seed);
-@@ -1846,6 +1968,7 @@
+@@ -1846,6 +1969,7 @@
        "random": test_random();
        "resets": test_resets();
        "crossing": test_crossing();
@@ -358,7 +378,7 @@
        default: fail({"unknown test ", test_name});
      endcase
  
-@@ -1855,6 +1978,8 @@
+@@ -1855,6 +1979,8 @@
      check(result_queue.size() == 0 && sink_beat == 0, "results still pending at the end");
      $display("test %s: %0d frames, %0d results checked, %0d register acknowledges, %0d checks, %0d core cycles",
               test_name, frames_closed, results_received, acks_seen, checks, core_cycle);

@@ -140,3 +140,5 @@ eco-signoff:
 	$(MAKE) eco-unit-benches || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
 	exit $$status
+
+include eco/bench.mk
