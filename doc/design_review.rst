@@ -148,3 +148,74 @@ Findings from later work
      - medium
      - A refit pass waits until every earlier pass has returned its count.
      - Bench run ``small`` and the core bring-up bench on frames of 4 to 8 matches. State: passed.
+
+Hazards of ECO 1
+----------------
+
+ECO 1 (version 2 of the block) makes the count beat carry the stop reason and the hypothesis count. Its hazards were
+worked through against the change before the patch was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - EC-1
+     - A frame ends while the previous result waits for ``result_tready``, so the next estimation starts and clears
+       the statistics before that result has left. Fields read from the statistics at the count beat would be the
+       next frame's.
+     - high
+     - The reason and the count enter the result unit with the coefficients, in the cycle in which the estimator
+       hands the result over, behind the unit's own clock gate.
+     - ECO bench run ``backpressure``, case ``held_results``: four frames whose results are let out one at a time,
+       so that each waits while the next frame is estimated, ending by different reasons and counts. State: passed.
+   * - EC-2
+     - The bench's cases stop within 18 hypotheses, so bits [31:21] of the count beat are 0 in every run. A patch that
+       kept twelve bits of the count or swapped two high bits would pass the bench, coverage and both equivalence
+       checks.
+     - medium
+     - Two tests that reach the high bits.
+     - The result stage's unit bench (random 16-bit counts with each reason, beat 8 checked bit for bit) and the
+       RTL run that drives the count to 65,535 (``make eco-count-max``, outside CI and gate-level simulation). Each
+       fails on a copy that keeps twelve bits of the count; only the unit bench fails on two swapped top bits.
+       State: passed.
+   * - EC-3
+     - The four-state reset check and the register port's unit bench expect ID_STATUS version 1, and would fail on
+       the ECO's copy, or pass on a copy that still read version 1.
+     - low
+     - The ECO's bench patch sets both to version 2, and the four-state check runs on the patched RTL.
+     - ``make eco-xcheck`` and ``make eco-unit-benches``; both fail on the version-1 RTL. State: passed.
+   * - EC-4
+     - Both releases build their views in one build folder, so one configuration's rebuilt check could compare the
+       other's views.
+     - medium
+     - Release 1.1 builds into build/views/ and keeps its committed views in views/release-1.1/. The ECO builds into
+       build/eco/views/, and its views are the shipped ones under views/. Each configuration's [[rebuilt]] entries
+       name its own pair.
+     - The rebuilt check of both configurations in ``make signoff``. State: see runs/release-1.2.rst.
+   * - EC-5
+     - The mutants are drawn from the patched RTL, so the draw differs from release 1.1's, which met the bar exactly.
+     - medium
+     - The ECO's mutants run on their own, and each survivor gets a better test.
+     - ``signoff run signoff/zumaia_hge_eco1.toml --only bench,coverage,mutants``: 26 of 30 over all modules (bar
+       26), 20 of 20 in control. The four survivors are those of release 1.1 (15, 19, 27, 30), none in the new
+       logic, and no port shows any of them (runs/eco-1.rst). State: passed.
+   * - EC-6
+     - Timing repair resizes a start cell to a wider ASAP7 size, or its legalizer shifts a start cell to make room,
+       so a start cell moves.
+     - medium
+     - Start cells and their unchanged nets are held from the repair, which only sizes and buffers new cells and the
+       nets whose pins changed. After the repair every start cell is put back in its place and the new cells are
+       legalized around the locked start cells. The stage stops if a start cell has moved.
+     - [frozen] placement: cells_moved 0, cells_resized 0. State: passed (runs/eco-1.rst).
+   * - EC-7
+     - A new register joins the reg_clk chain of the register port, whose shift runs on the other clock.
+     - medium
+     - New registers join the nearest core_clk chain. The reg_clk chain is never a candidate, and the stage stops
+       if a new register is on it or on no chain.
+     - ECO stage check, seen to fail with the choice turned to the reg_clk chain; scan shift through every chain of
+       the ECO's layout. State: passed (runs/eco-1.rst).

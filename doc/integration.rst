@@ -755,13 +755,19 @@ Views
 -----
 
 The macro is handed over as an abstract LEF, Liberty timing models at SS and FF, the routed netlist, SPEF at SS and
-FF, an SDC for each mode and the GDS. ``make views`` writes them from the routed database into build/views/, the
+FF, an SDC for each mode and the GDS. The shipped block is release 1.2, version 2 of the block, whose layout is
+ECO 1 on the routed database of release 1.1 (section `ECO 1`_). Its views replace those of release 1.1: they are
+committed under views/ and built into build/eco/views/ by ``make eco-views``. Release 1.1's views stay committed
+under views/release-1.1/ and are built into build/views/, so that the two sets never overwrite each other in one
+build. ``make views`` writes release 1.1's set from its routed database into build/views/, and ``make eco-views``
+writes the shipped set the same way from the ECO's. The steps are the same for both: the
 abstract from the routed DEF (``scripts/abstract_lef.py``), and each timing model in a session with one corner loaded
 and from an SDC without the input driving cells, which the writer would count into every arc. ``make check-views``
 holds them to the routed DEF and to flat timing of the routed netlist with its SPEF at each corner
 (``scripts/check_views.py``). The LEF, the two models and the two SDC files are
-committed under views/, and sign-off compares them with those just built. The netlist, SPEF and GDS are not
-committed; the release record lists their sizes and SHA-256 checksums from build/views/checksums.txt.
+committed, and sign-off compares them with those just built. The netlist, SPEF and GDS are not committed; the
+release record lists their sizes and SHA-256 checksums from the checksums.txt of each view folder. The table names
+the shipped set.
 
 .. list-table::
    :header-rows: 1
@@ -791,15 +797,15 @@ committed; the release record lists their sizes and SHA-256 checksums from build
        clock arrival.
      - Nothing.
    * - Netlist
-     - build/views/zumaia_hge.v
+     - build/eco/views/zumaia_hge.v
      - Flat routed gate netlist.
      - Taps, fillers, decaps and supply connections.
    * - Parasitics
-     - build/views/zumaia_hge_SS.spef, build/views/zumaia_hge_FF.spef
+     - build/eco/views/zumaia_hge_SS.spef, build/eco/views/zumaia_hge_FF.spef
      - Extraction with the kit's one set of rules, so every net has the same total capacitance in both.
      - Nothing.
    * - Layout
-     - build/views/zumaia_hge.gds
+     - build/eco/views/zumaia_hge.gds
      - Merged GDS, written without time stamps.
      - The SRAMs' contents, since the kit's memories are empty cells.
 
@@ -824,6 +830,51 @@ Every arc of both models agrees with flat timing within 5 ps at one point of its
 with long pin wires (``reg_*``, ``match_tlast``), where the model reads optimistic. The models' pulse-width and
 period limits, output transitions and pin capacitances are read but not compared, and the rest of each table is not
 checked.
+
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with one functional change made as an ECO: the count beat of each result carries the stop
+reason and the hypothesis count (Interface, section Result stream). The RTL, scripts and database of release 1.1 stay
+as they are and still rebuild. The change is a patch in eco/ that make applies to a copy under build/eco/src, and a
+scripted stage (``eco/layout.tcl``) on the routed database of release 1.1, judged by a sign-off configuration of its
+own with the same limits.
+
+The patched RTL was synthesized with the release's script and settings into the reference netlist. Against the
+release netlist it has 19 new registers (the result unit's reason and hypothesis count, behind the unit's existing
+clock gate, and the control's flag of a rule stop) and 20 changed ones (the count beat's upper 18 bits of
+``result_tdata`` and bits 4 and 5 of the register port's read data, for the version), with 519 gates in their cones.
+The stage copies those cones into the database, except where a net of the routed database depends on the same
+registers and equals the cone's net on every simulated pattern, which it takes instead. It then removes the gates
+left without a load, places the new cells in free sites beside their connections with every start cell locked,
+makes the new registers scan flops in the nearest core_clk chains, repairs timing and hold on the new cells only,
+and routes the changed nets again. No start cell moved or changed size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - ECO 1
+     - Target
+   * - cells added
+     - 116
+     - at most 1,116
+   * - cells removed
+     - 26
+     - at most 1,116
+   * - cells resized, cells moved
+     - 0, 0
+     - 0 moved
+   * - nets rerouted
+     - 317
+     - at most 1,116
+
+The new registers hang on nine leaves of the result unit's gated clock tree, two to a leaf, and one on a core_clk
+leaf beside the control. Each sits beside its leaf buffer, so the core_clk skew stays at 31 ps at SS. The count beat's
+new gates load the nets behind ``result_tready``, so the timing models of release 1.2 differ from those of release
+1.1 in that port's arcs; section Port timing gives release 1.1's figures. runs/eco-1.rst records the ECO's figures
+and timing before and after, and doc/eco1_cells.png shows its cells on the routed layout.
 
 Sign-off
 --------

@@ -439,7 +439,8 @@ Specification, section Sampler, gives the exact rule.
 
 The configuration registers (0x003 to 0x009) are copied when estimation starts, so a frame is estimated with the values
 that held at its start. STAT_FRAMES counts from the core reset. The other statistics (0x011 to 0x01A) are per frame. They
-clear when estimation starts and hold their values after it ends, so they can be read while the next frame loads.
+clear when a frame ends and its estimation starts, a frame of fewer than four matches included, and hold their
+values after it ends, so they can be read while the next frame loads.
 
 Statistics
 ----------

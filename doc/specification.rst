@@ -602,7 +602,8 @@ statistics counters have cleared and count again.
 Statistics
 ==========
 
-The block counts the events below per frame. The counters clear when estimation starts and hold after it ends. Their
+The block counts the events below per frame. The counters clear when a frame ends and its estimation starts, also for
+a frame of fewer than four matches, whose counts stay 0, and hold after it ends. Their
 addresses are in the register map of the interface document.
 
 .. list-table::
