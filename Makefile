@@ -167,6 +167,7 @@ ci:
 	$(MAKE) unit-benches
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-src
+	python3 -m pytest -q $(ECO_SRC)/tests/model
 	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
