@@ -138,6 +138,7 @@ eco-signoff:
 	$(MAKE) eco-scan-shift || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-unit-benches || status=1; \
+	$(MAKE) eco-count-max || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
 	exit $$status
 

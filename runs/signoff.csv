@@ -13,3 +13,17 @@ zumaia_hge,setup_slack_ns,0.034151
 zumaia_hge,synth_cells,64865
 zumaia_hge,timed_endpoints,66930
 zumaia_hge,wire_length_um,582904
+zumaia_hge_eco1,bench_lane_rate,0.4988
+zumaia_hge_eco1,cell_area_um2,12373.3
+zumaia_hge_eco1,core_area_um2,44239.2
+zumaia_hge_eco1,die_area_um2,46084.5
+zumaia_hge_eco1,excepted_endpoints,348
+zumaia_hge_eco1,exceptions,8
+zumaia_hge_eco1,hold_slack_ns,0.008962
+zumaia_hge_eco1,max_delays_ns,1
+zumaia_hge_eco1,period_ns,1
+zumaia_hge_eco1,power_mw,59.1407
+zumaia_hge_eco1,setup_slack_ns,0.034148
+zumaia_hge_eco1,synth_cells,64697
+zumaia_hge_eco1,timed_endpoints,67006
+zumaia_hge_eco1,wire_length_um,585280
