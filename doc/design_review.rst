@@ -196,7 +196,8 @@ worked through against the change before the patch was laid out.
      - Release 1.1 builds into build/views/ and keeps its committed views in views/release-1.1/. The ECO builds into
        build/eco/views/, and its views are the shipped ones under views/. Each configuration's [[rebuilt]] entries
        name its own pair.
-     - The rebuilt check of both configurations in ``make signoff``. State: see runs/release-1.2.rst.
+     - The rebuilt check of both configurations in ``make signoff`` and in both release runs on one build: each
+       found its own committed views equal to its own build folder's (runs/release-1.2.rst). State: passed.
    * - EC-5
      - The mutants are drawn from the patched RTL, so the draw differs from release 1.1's, which met the bar exactly.
      - medium

@@ -6,7 +6,9 @@ SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` a
 each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
 handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.1
 (commit ccce1d4), which is byte for byte that of release 1.0 (commit 91d0ecf). A figure that names run signoff-2 was
-read on the earlier build of commit b8014a8 and is repeated by the release run.
+read on the earlier build of commit b8014a8 and is repeated by the release run. The shipped block is release 1.2,
+which is that layout with ECO 1 (section `ECO 1`_): where the ECO moved a figure, sections `ECO 1`_ and `Sign-off`_
+give the figure of release 1.2; the others hold for both releases.
 
 Outline
 -------
@@ -636,6 +638,12 @@ The 39 ``core_clk`` chains hold 16,117 flops and chain 39 holds the 123 ``reg_cl
 shortest chain has 123 flops and the longest 414, against a limit of 500. The synchronizer flops are plain flops on
 no chain, six of them in the ``reg_clk`` domain.
 
+Release 1.2 adds ECO 1's 19 scan flops to five ``core_clk`` chains, 16,259 flops in all. Chain 22 then holds 417
+flops, chain 23 417, chain 28 416, chain 29 421 and chain 30 415; the other chains are as in the table. Chain 23 turns
+from even to odd, so in release 1.2 it returns the complement; the others keep their parity. The ECO stage writes the
+chain table of release 1.2 with its layout, and the scan shift simulation on the ECO's routed netlist returned every
+chain's pattern at these lengths.
+
 Parity. The ASAP7 scan flop (SDFH) has only an inverted output, so every flop inverts the bit that it passes on. No
 inverter lies on any chain between the flops, so a chain inverts once for each flop. A chain of odd length
 returns the complement of the bit shifted in, and one of even length returns the bit itself. The flop at position p,
@@ -872,18 +880,27 @@ and routes the changed nets again. No start cell moved or changed size.
 
 The new registers hang on nine leaves of the result unit's gated clock tree, two to a leaf, and one on a core_clk
 leaf beside the control. Each sits beside its leaf buffer, so the core_clk skew stays at 31 ps at SS. The count beat's
-new gates load the nets behind ``result_tready``, so the timing models of release 1.2 differ from those of release
-1.1 in that port's arcs; section Port timing gives release 1.1's figures. runs/eco-1.rst records the ECO's figures
-and timing before and after, and doc/eco1_cells.png shows its cells on the routed layout.
+new gates load the nets behind ``result_tready``, and the repair buffered that net for them: the port's worst setup
+slack at SS went from +0.090 ns to +0.053 ns within the same 550 ps budget, and the timing models of release 1.2
+differ from those of release 1.1 in that port's arcs. runs/eco-1.rst records the ECO's figures and timing before and
+after, and doc/eco1_cells.png shows its cells on the routed layout.
 
 Sign-off
 --------
 
-Release 1.1 is commit ccce1d4. A clean build of it ran ``make signoff`` and then the release run of sign-off on the
-same build, and both ended in SIGNOFF PASS, so the macro is signed off at that commit. Release 1.0 (commit 91d0ecf)
-had failed its release run on mutants alone, 25 of 30 caught against a bar of 26. Release 1.1 adds the bench's
-reset tests at other clock ratios, which catch a 26th, and the reworked abstract and models' area. Its layout is byte
-for byte that of release 1.0, and its sign-off figures equal those of release 1.0.
+Release 1.2, the shipped block, is commit 7e18673. A clean build of it ran ``make signoff``, which builds and signs
+off release 1.1 and then applies ECO 1 and signs it off, and then the release run of sign-off on each configuration
+on the same build. All four ended in SIGNOFF PASS, so version 2 of the macro is signed off at that commit
+(runs/release-1.2.rst). The ECO's configuration, signoff/zumaia_hge_eco1.toml, holds the same limits as release 1.1
+and adds the frozen check against release 1.1's routed database, with the ECO's targets as goals.
+
+Release 1.1 (commit ccce1d4) was signed off the same way before the ECO, and its configuration still passes on the
+rebuilt layout, which is byte for byte that of release 1.0. Release 1.0 (commit 91d0ecf) had failed its release run
+on mutants alone, 25 of 30 caught against a bar of 26; release 1.1 added the bench's reset tests at other clock
+ratios, which catch a 26th, and the reworked abstract and models' area.
+
+The table gives the checks of release 1.2's release run; release 1.1's are the same but for frozen, which does not
+apply to it, and its goals, which are the lane rate and the die area.
 
 .. list-table::
    :header-rows: 1
@@ -893,8 +910,13 @@ for byte that of release 1.0, and its sign-off figures equal those of release 1.
      - Checks run
      - Result
    * - function
-     - lock, design, bench, coverage, gatesim, rtl and equiv (equivalence with ``scan_en`` at 0), goals
+     - lock, design, bench, coverage, gatesim on the ECO's final netlist, rtl and equiv (equivalence with ``scan_en``
+       at 0, with the reference netlist of the patched RTL), goals
      - passed, lane rate 0.4988
+   * - ECO
+     - frozen (ports, pins, pin order, outline, placement, clock tree against release 1.1's routed DEF), goals on
+       cells added, removed and moved and nets rerouted
+     - passed, 116 added, 26 removed, 0 moved, 317 nets rerouted, against at most 1,116, 1,116, 0 and 1,116
    * - mutants
      - mutants
      - passed, 26 of 30 caught over all modules, 20 of 20 in control
@@ -915,11 +937,13 @@ for byte that of release 1.0, and its sign-off figures equal those of release 1.
      - rebuilt (the committed views equal those built), faults (22 planted faults), record
      - passed
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels
+     - antenna (the kit has no antenna rules), levels
      -
 
-The project's own checks passed on the same build: the view QA, the proof that the conversion's zero branch is
-redundant, the scan shift simulation through all 40 chains, the four-state reset check at two ``reg_clk`` phases, the
-SLVT share (0.1% of the cells), the floorplan check and the clock-tree script. LVS traced the metal and vias of the
+The project's own checks passed on the same build, on the ECO's layout: the view QA, the frozen exceptions against
+the ECO stage's own list, the scan shift simulation through all 40 chains with the new flops, the four-state reset
+check on the patched RTL at two ``reg_clk`` phases, the unit benches of the patched copy, the run that drives the
+hypothesis count to 65,535, the SLVT share (0.1% of the cells), the floorplan check and the clock-tree script; and on
+release 1.1's layout, the same checks of that release and the proof that the conversion's zero branch is redundant. LVS traced the metal and vias of the
 GDS to the cells' pins, because the kit has no LVS deck, and took the SRAMs as their LEF pins. Every path through an
 SRAM rests on the kit's typical-only SRAM views with a 10% derate and is an estimate.

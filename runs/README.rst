@@ -117,6 +117,42 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS
+   * - ECO 1, first try (equivalence and frozen only)
+     - 9181cfa
+     - ECO stage, routed
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - SIGNOFF FAIL: equivalence, three registers differ (a reused net of the multiplier); fixed in the next commit
+   * - ECO 1, whole sign-off run of the ECO configuration
+     - 5681990
+     - ECO stage, routed, GDS
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --record (116 cells added, 26 removed, 317 nets rerouted)
+   * - make signoff on a clean build of release 1.2 (both configurations)
+     - 7e18673
+     - whole sign-off of release 1.1 and of ECO 1, views and own checks
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS in both configurations (release 1.1: 31 passed; ECO 1: 32 passed)
+   * - release runs of release 1.2 on the same build (both configurations)
+     - 7e18673
+     - release sign-off
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS in both configurations with --release (release 1.1: 31 passed; ECO 1: 32 passed); record unchanged
 
 Records
 -------
@@ -132,3 +168,7 @@ Records
 - ``release-1.1.rst``: release 1.1, signed off: what changed since 1.0, the mutants, the check table, figures, run
   times and the views' checksums.
 - ``ci-checks.rst``: the flow's CI checks seen failing on bad inputs, and the CI run time.
+- ``eco-1.rst``: ECO 1 on release 1.1's routed database: the count and targets, the frozen figures, scan and clocks,
+  timing before and after, the tests and mutants, and the picture.
+- ``release-1.2.rst``: release 1.2: both configurations' verdicts, check tables, frozen figures, run times and the
+  views' checksums.

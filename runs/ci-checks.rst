@@ -34,3 +34,9 @@ answer) on a netlist with one AND2 changed to OR2, which fails make, since only 
 A clean clone of commit ccce1d4, release 1.1, ran .ci/run in 509 s on this machine, with an environment of only
 PATH and CI=true and on 8 threads, and passed. Its mutants check now passes as well (279 s). A clean clone of commit
 08bce84 had run it in 445 s, and one of commit 72dd03d in 625 s beside a whole sign-off run.
+
+From ECO 1 on, CI also applies the ECO's patches to a copy, runs the copy's model tests (95) and sign-off's design,
+bench, coverage and mutants on signoff/zumaia_hge_eco1.toml. A clean clone of commit 5681990 ran .ci/run in 1,082 s
+(18 minutes) and passed, with an environment of only PATH and CI=true, while a whole sign-off run of the ECO held
+eight further cores. The ECO's sign-off part took 409 s of it, and the mutants of both configurations passed. A run on
+an otherwise idle machine was not made.

@@ -3,11 +3,11 @@ ECO 1: the count beat tells how each estimate ended
 
 ECO 1 makes version 2 of the block. Beat 8 of each result carries the inlier count in bits 11 to 0, the stop reason in
 bits 13 and 12 and the hypotheses compared outside refits in bits 31 to 16, and ID_STATUS reads version 2. The RTL,
-model, bench and case changes are patches in eco/ (eco/README.rst), applied by make to a copy under build/eco/src.
-The layout change is the scripted stage ``eco/layout.tcl`` on the routed database of release 1.1 (commit ccce1d4),
-whose DEF is the start of the frozen check. Figures below are from the ECO's sign-off run on commit COMMIT, whose
-layout is the one ``make eco-layout`` builds from that database; the stage gives the same DEF byte for byte on each
-run.
+model, bench and case changes are patches in eco/ (eco/README.rst), applied by make to a copy under build/eco/src. The
+layout change is the scripted stage ``eco/layout.tcl`` on the routed database of release 1.1 (commit ccce1d4), whose
+DEF is the start of the frozen check. Figures below are from the ECO's sign-off record run on a development build of
+commit 5681990, whose layout is the one ``make eco-layout`` builds from that database. The clean build of release 1.2
+(commit 7e18673) built the ECO again and gave the same sign-off figures to the last digit (runs/release-1.2.rst).
 
 Difference from the release netlist
 -----------------------------------
@@ -28,11 +28,11 @@ alike in both netlists), a third of them uniform and two thirds biased to sparse
 
 The new registers are the result unit's ``reason[1:0]`` and ``hyps[15:0]`` and the control's ``rule_stop``. The
 changed ones are ``result_tdata`` bits 12, 13 and 16 to 31 and the register port's ``reg_rdata`` bits 4 and 5, which
-hold ID_STATUS's version. A simulation finds a difference but proves no sameness. A changed register that it missed would
-keep its old cone in the layout, and the equivalence check of the final netlist with the reference netlist would fail
-on it; that check passed (6 of 6 items). An earlier draw of 256 uniform
-patterns missed ``reg_rdata`` 4 and 5, whose change shows only at address 0; the biased patterns found them. The
-targets are twice the count, as [[goal]] entries of signoff/zumaia_hge_eco1.toml.
+hold ID_STATUS's version. A simulation finds a difference but proves no sameness. A changed register that it missed
+would keep its old cone in the layout, and the equivalence check of the final netlist with the reference netlist would
+fail on it; that check passed (6 of 6 items). An earlier draw of 256 uniform patterns missed ``reg_rdata`` 4 and 5,
+whose change shows only at address 0; the biased patterns found them. The targets are twice the count, as [[goal]]
+entries of signoff/zumaia_hge_eco1.toml.
 
 The stage copies the 519 cone gates less those whose output equals a net of the routed database: 338 cone nets
 depend on the same registers and ports as a routed net and agree with it on the 6,144 patterns and on eight further
@@ -50,7 +50,7 @@ Frozen figures
      - ECO 1
      - Target
    * - cells added
-     - 116 (92 copied gates, 19 scan flops, 5 repair and hold buffers)
+     - 116 (92 copied gates, 19 scan flops, 5 buffers of the repair)
      - at most 1,116
    * - cells removed
      - 26 gates of the old cones, left without a load
@@ -78,11 +78,11 @@ Scan and clocks
 ---------------
 
 Each new register is an SDFH scan flop on scan_en and joins the core_clk chain of its nearest start register, just
-ahead of it: chain 22 took 4, chain 23 took 3, chain 28 took 2, chain 29 took 8 and chain 30 took 2. The longest
-chain holds 432 flops. The reg_clk chain (39) is never a candidate, and the stage stops if a new register lands on it
-or on no chain. With the candidate turned to chain 39 in a copy of the script, the stage stopped with ``new register
-u_core.u_result.hyps[7]$_SDFF_PP0_ is on the reg_clk chain``. The scan shift simulation passes through all 40 chains
-(16,259 flops).
+ahead of it: chain 22 took 4, chain 23 took 3, chain 28 took 2, chain 29 took 8 and chain 30 took 2. The longest chain
+holds 421 flops (chain 29). The reg_clk chain (39) is never a candidate, and the stage stops if a new register lands
+on it or on no chain. With the candidate turned to chain 39 in a copy of the script, the stage stopped with ``new
+register u_core.u_result.hyps[7]$_SDFF_PP0_ is on the reg_clk chain``. The scan shift simulation passes through all 40
+chains (16,259 flops).
 
 The result unit's new registers take leaves of its existing clock gate ``u_core.u_result.u_cg_buffer``, at most two
 to a leaf (nine leaves), and ``rule_stop`` takes a core_clk leaf beside the control. Each register is placed beside
@@ -117,10 +117,82 @@ Sign-off slack before (release 1.1) and after (ECO 1), in ns:
    * - setup, shift, SS
      - +0.743
      - +0.744
+   * - setup from ``result_tready``, func, SS
+     - +0.090 (to ``result_tdata[9]``)
+     - +0.053 (to ``beat[3]``)
+   * - setup from ``result_tready``, func, FF
+     - +0.243
+     - +0.223
+   * - hold from ``result_tready``, func, FF
+     - +0.024
+     - +0.024
 
-The worst func path at FF and TT now runs from ``result_tready`` to ``result_tdata``: the count beat's new gates load
-the net behind that port. No setup or hold repair changed an uncertainty, a margin or a constraint; the stage repairs
+The worst func path at FF and TT runs from ``result_tready`` to ``result_tdata``, as in release 1.1. The count beat's
+new gates load the net behind that port, and the repair buffered it for them (``rebuffer13580``), which costs the
+port's paths 20 to 36 ps. Release 1.1's port figures are from ``make paths`` on its release run
+(runs/release-1.0-paths.txt, on the layout that release 1.1 keeps byte for byte), the ECO's from ``make paths`` on
+the ECO's record run. No setup or hold repair changed an uncertainty, a margin or a constraint; the stage repairs
 with the release flow's margins (10 ps setup, 5 ps hold).
+
+Tests
+-----
+
+The bench patch checks every field of every count beat against the model, with bits 15 and 14 at 0 and reason 3
+never sent, and holds STAT_HYPOTHESES to the count that the result carried. Sign-off allows twelve bench runs and
+release 1.1 already had twelve, so the new cases joined existing runs: ``small`` takes stop_reasons, last_draw and
+no_draws, and ``backpressure`` takes held_results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - MAX_DRAWS
+     - Frames: matches, reason, hypotheses, count
+   * - stop_reasons
+     - 16
+     - 10: 1, 5, 10. 1: 0. 40: 2, 13, 24. 2: 0. 4 collinear: 2, 0, 0. 3: 0
+   * - last_draw
+     - 6
+     - 16: 1, 6, 12. 20: 1, 6, 17 (a new best on the last draw). 24: 2, 5, 18 (the rule would fire at draw 7)
+   * - no_draws
+     - 0
+     - 4: 2, 0. 2: 0. 40: 2, 0
+   * - held_results
+     - 12
+     - 10: 1, 4, 10. 30: 2, 10, 4. 16: 1, 9, 11. 2: 0. Each result waits while the next frame is estimated.
+   * - count_max (``make eco-count-max`` only)
+     - 65,535
+     - 4 matches, INLIER_THR 0: 2, 65,535, 0, so the count beat reads 0xFFFF2000 (28,825,845 cycles, 41 s)
+
+The twelve runs take 16 to 18 s together. Coverage is 98.9% of lines and 98.0% of branches, with every line of the
+new logic covered. Each new check was seen to fail on a bad copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad copy
+     - Seen
+   * - result stage keeping twelve bits of the count
+     - result unit bench and count_max fail; every sign-off bench run passes
+   * - two top bits of the count swapped
+     - result unit bench fails; count_max (0xFFFF reads the same) and every bench run pass
+   * - result stage sending its load inputs instead of the values taken at the load
+     - result unit bench fails; backpressure fails at all three held results
+   * - control answering the draw limit before the rule
+     - small, workload, refits and backpressure fail
+   * - version-1 RTL
+     - every bench run, the port unit bench and the four-state check fail on ID_STATUS
+   * - result stage without the reset of ``out_valid`` (``make eco-xcheck-broken``)
+     - the four-state check fails
+
+``make eco-result-broken`` and ``make eco-count-max-broken`` (with ECO_BROKEN = twelve, swap or live) repeat the
+first three; the control and version-1 rows were one-off runs.
+
+Mutants on the patched RTL (``--only bench,coverage,mutants``): 26 of 30 over all modules against a bar of 26, and
+20 of 20 in control. The survivors are 15, 19, 27 and 30, those of release 1.1, none in the new logic. No better test
+was found for them, because none changes what a port shows: 15 is a reset value overwritten before its first read,
+19 a bit of STAT_REJECTS that a frame can't reach (rejects are at most MAX_DRAWS), 27 an idle flag whose every use
+the control's own busy flags cover, and 30 the conversion's zero branch, which ``make check-f2q`` proves redundant.
 
 Picture
 -------
