@@ -40,3 +40,11 @@ bench, coverage and mutants on signoff/zumaia_hge_eco1.toml. A clean clone of co
 (18 minutes) and passed, with an environment of only PATH and CI=true, while a whole sign-off run of the ECO held
 eight further cores. The ECO's sign-off part took 409 s of it, and the mutants of both configurations passed. A run on
 an otherwise idle machine was not made.
+
+A clean clone of commit 645389f (release 1.2's record on top of commit 7e18673, with nothing that CI builds changed)
+ran .ci/run in 1,020 s (17 minutes) on this machine while nothing else ran, with an environment of only PATH and
+CI=true, and passed. Sign-off's part for release 1.1 took 310 s and the ECO's 420 s, and the mutants of both
+configurations passed; the flow through placement, the equivalence proof, the early sign-off and the floorplan and
+SLVT checks took the rest. In this trial the lock check was not applicable: sign-off found no locked copies beside the
+clone, which was made in a folder of its own. The release runs, made from a clone beside them, compared them and
+passed (runs/release-1.2.rst). CI's budget is 20 minutes, so the margin is three minutes on this machine.
