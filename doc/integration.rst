@@ -668,8 +668,10 @@ against the mean ``core_clk`` arrival. Each mode holds ``scan_en`` constant, how
 and the timing models give the pin a capacitance but no arc. ``scan_en`` reaches the 16,466 scan enable pins of the
 scan flops and clock gates through a buffer tree. ``make scan-enable-timing`` measures its arrival on the routed
 parasitics of the clock-tree script, with both clocks at 10 ns, the 5% derates, no case analysis on ``scan_en`` and a
-change of it launched at a ``core_clk`` edge at the pins (``scripts/scan_enable_timing.tcl``). The table is from the
-layout of release 1.0, which release 1.1 equals byte for byte. This is no sign-off check.
+change of it launched at a ``core_clk`` edge at the pins (``scripts/scan_enable_timing.tcl``). The table gives it on
+the layout of release 1.0, which release 1.1 equals byte for byte, and on ECO 1's layout (release 1.2, ``make
+eco-scan-enable-timing`` on the clean build of commit 7e18673), whose 19 new scan flops bring the pins to 16,485. This
+is no sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +681,27 @@ layout of release 1.0, which release 1.1 equals byte for byte. This is no sign-o
      - Earliest pin (ns)
      - Latest pin (ns)
      - Hold slack if launched at a ``core_clk`` edge (ns)
-   * - SS
+   * - SS, release 1.1
      - 0.014
      - 1.165
      - -0.259
-   * - FF
+   * - FF, release 1.1
      - 0.007
      - 0.531
      - -0.142
+   * - SS, release 1.2
+     - 0.020
+     - 1.178
+     - -0.251
+   * - FF, release 1.2
+     - 0.010
+     - 0.536
+     - -0.139
 
 A change of ``scan_en`` must therefore keep clear of the rising edges of both clocks. At the macro's pins it must
-come at least 0.3 ns after a rising edge of either clock and at least 1.2 ns before the next one, which covers SS and
-the constraints' uncertainty. A change at the falling edge of a 10 ns test clock meets both with several nanoseconds
+come at least 0.3 ns after a rising edge of either clock and, for release 1.2, at least 1.25 ns before the next one:
+the latest pin at SS plus the constraints' 30 ps of setup uncertainty, with no credit taken for the clock's insertion
+delay. Release 1.1 needed 1.2 ns. A change at the falling edge of a 10 ns test clock meets both with several nanoseconds
 to spare.
 
 Power
@@ -940,10 +951,10 @@ apply to it, and its goals, which are the lane rate and the die area.
      - antenna (the kit has no antenna rules), levels
      -
 
-The project's own checks passed on the same build, on the ECO's layout: the view QA, the frozen exceptions against
-the ECO stage's own list, the scan shift simulation through all 40 chains with the new flops, the four-state reset
-check on the patched RTL at two ``reg_clk`` phases, the unit benches of the patched copy, the run that drives the
-hypothesis count to 65,535, the SLVT share (0.1% of the cells), the floorplan check and the clock-tree script; and on
-release 1.1's layout, the same checks of that release and the proof that the conversion's zero branch is redundant. LVS traced the metal and vias of the
-GDS to the cells' pins, because the kit has no LVS deck, and took the SRAMs as their LEF pins. Every path through an
-SRAM rests on the kit's typical-only SRAM views with a 10% derate and is an estimate.
+The project's own checks passed on the same build, on the ECO's layout: the view QA, the frozen exceptions against the
+ECO stage's own list, the scan shift simulation through all 40 chains with the new flops, the four-state reset check
+on the patched RTL at two ``reg_clk`` phases, the unit benches of the patched copy, the run that drives the hypothesis
+count to 65,535, the SLVT share (0.1% of the cells), the floorplan check and the clock-tree script; and on release
+1.1's layout, the same checks of that release and the proof that the conversion's zero branch is redundant. LVS traced
+the metal and vias of the GDS to the cells' pins, because the kit has no LVS deck, and took the SRAMs as their LEF
+pins. Every path through an SRAM rests on the kit's typical-only SRAM views with a 10% derate and is an estimate.

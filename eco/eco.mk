@@ -61,6 +61,7 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
 .PHONY: eco-layout eco-gds eco-views eco-check-views eco-scan-shift eco-clock-trees eco-slvt-share eco-check-floorplan
+.PHONY: eco-scan-enable-timing
 
 eco-layout: $(ECO_LAYOUT_DIR)/final.def
 
@@ -96,6 +97,11 @@ eco-scan-shift:
 
 eco-clock-trees: $(ECO_LAYOUT_DIR)/final.def
 	$(eco_make) clock-trees
+
+# arrival of a scan_en change on the ECO's layout (integration notes, section Scan);
+# it reads the parasitics that eco-clock-trees writes, and is no sign-off check
+eco-scan-enable-timing: $(ECO_LAYOUT_DIR)/final.def
+	$(eco_make) scan-enable-timing
 
 eco-slvt-share: $(ECO_LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<

@@ -120,6 +120,11 @@ on the patched RTL at two ``reg_clk`` phases, the unit benches of the patched co
 stage: 3,000 results, 1,000 of each reason) and the run that drives the hypothesis count to 65,535 (28,825,845
 cycles, 55 s).
 
+After the release runs, ``make scan-enable-timing`` ran on the ECO's layout of this build, with the ECO's folders
+given to make (LAYOUT_STAGES=0 LAYOUT_DIR=build/eco/layout), and again as ``make eco-scan-enable-timing``, the target
+added for it in the next commit, with the same figures: a change of ``scan_en`` reaches its 16,485 pins between
+0.020 and 1.178 ns at SS (release 1.1: 0.014 and 1.165), and the integration notes' window for it follows.
+
 Frozen figures
 --------------
 
