@@ -516,6 +516,12 @@ at FF. A parent's clock-tree builder should take these pin figures.
      - 0.8
      -
 
+The table is from release 1.1's layout. On release 1.2's layout (``make eco-clock-trees`` on the clean build of commit
+7e18673) the script counts 16,153 ``core_clk`` registers, the 19 new ones included, and every least, mean and most
+figure lies within 0.2 ps of the table's, with the same skew to 0.1 ps. Release 1.2's models give ``core_clk`` 232.5
+to 284.9 ps at SS and 135.4 to 164.7 ps at FF, and ``reg_clk`` 86.1 to 94.4 ps at SS and 53.3 to 57.9 ps at FF, so
+the pin figures above stand for both releases within 0.2 ps.
+
 The Liberty timing models are written from the routed database with the clocks propagated through these trees. Each
 arc is therefore taken from the macro's clock pin, and the insertion delay is already in it. Clock-to-output times
 include the delay of the tree, and setup and hold at an input are shifted by it, so that setup is smaller and hold
