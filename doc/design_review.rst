@@ -4,7 +4,11 @@ Design review
 The findings below were raised against the plan before design work, from the statement of work and the plan alone.
 Each finding carries the failing case that shows it, its severity, the fix taken into the plan and the
 specification, and the test or run that covers it. The state column gives the result of the last run of that test or
-run, which is the release run of release 1.1 (commit ccce1d4) unless the row names another.
+run, which is the release run of release 1.1 (commit ccce1d4) unless the row names another. On a clean build of
+release 1.2 (commit 7e18673), ``make signoff`` and the release runs repeated the sign-off checks, bench runs and
+project checks that the rows name, on release 1.1 and on the ECO's patched copy, and all passed
+(runs/release-1.2.rst); the unit benches of tests/unit ran in the CI trial of commit 645389f and passed
+(runs/ci-checks.rst).
 
 Findings on the plan
 --------------------
