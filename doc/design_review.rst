@@ -205,10 +205,14 @@ worked through against the change before the patch was laid out.
    * - EC-5
      - The mutants are drawn from the patched RTL, so the draw differs from release 1.1's, which met the bar exactly.
      - medium
-     - The ECO's mutants run on their own, and each survivor gets a better test.
-     - ``signoff run signoff/zumaia_hge_eco1.toml --only bench,coverage,mutants``: 26 of 30 over all modules (bar
-       26), 20 of 20 in control. The four survivors are those of release 1.1 (15, 19, 27, 30), none in the new
-       logic, and no port shows any of them (runs/eco-1.rst). State: passed.
+     - The ECO's mutants run on their own, and each survivor is examined for a better test. None was written,
+       because none of the four was found to change what a port can show (runs/eco-1.rst, section Tests): 15 and
+       27 show at no port by the reasoning given there, which is no proof, 19 needs more rejects in a frame than
+       MAX_DRAWS allows, and ``make check-f2q`` proves 30 redundant.
+     - ``signoff run signoff/zumaia_hge_eco1.toml --only bench,coverage,mutants`` and both release runs of release
+       1.2: 26 of 30 over all modules (bar 26), 20 of 20 in control. The four survivors are those of release 1.1
+       (15, 19, 27, 30), none in the new logic. State: passed at the bar, with no better test for the
+       survivors.
    * - EC-6
      - Timing repair resizes a start cell to a wider ASAP7 size, or its legalizer shifts a start cell to make room,
        so a start cell moves.
@@ -216,7 +220,9 @@ worked through against the change before the patch was laid out.
      - Start cells and their unchanged nets are held from the repair, which only sizes and buffers new cells and the
        nets whose pins changed. After the repair every start cell is put back in its place and the new cells are
        legalized around the locked start cells. The stage stops if a start cell has moved.
-     - [frozen] placement: cells_moved 0, cells_resized 0. State: passed (runs/eco-1.rst).
+     - [frozen] placement and the goal cells_moved 0; the frozen check's cells_resized, which has no target, reads
+       0. State: passed (runs/eco-1.rst). No start cell is ever resized, so the case of a wider size that fits in
+       place is not used and was never exercised.
    * - EC-7
      - A new register joins the reg_clk chain of the register port, whose shift runs on the other clock.
      - medium

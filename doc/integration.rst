@@ -867,7 +867,7 @@ own with the same limits.
 
 The patched RTL was synthesized with the release's script and settings into the reference netlist. Against the
 release netlist it has 19 new registers (the result unit's reason and hypothesis count, behind the unit's existing
-clock gate, and the control's flag of a rule stop) and 20 changed ones (the count beat's upper 18 bits of
+clock gate, and the control's flag of a rule stop) and 20 changed ones (bits 12, 13 and 16 to 31 of the count beat's
 ``result_tdata`` and bits 4 and 5 of the register port's read data, for the version), with 519 gates in their cones.
 The stage copies those cones into the database, except where a net of the routed database depends on the same
 registers and equals the cone's net on every simulated pattern, which it takes instead. It then removes the gates
@@ -898,8 +898,9 @@ and routes the changed nets again. No start cell moved or changed size.
 The new registers hang on nine leaves of the result unit's gated clock tree, two to a leaf, and one on a core_clk
 leaf beside the control. Each sits beside its leaf buffer, so the core_clk skew stays at 31 ps at SS. The count beat's
 new gates load the nets behind ``result_tready``, and the repair buffered that net for them: the port's worst setup
-slack at SS went from +0.090 ns to +0.053 ns within the same 550 ps budget, and the timing models of release 1.2
-differ from those of release 1.1 in that port's arcs. runs/eco-1.rst records the ECO's figures and timing before and
+slack at SS went from +0.090 ns to +0.053 ns within the same 550 ps budget. The timing models of release 1.2 differ
+from those of release 1.1 in that port's arcs: the SS model's setup time of ``result_tready`` rose from 36.7 to
+77.8 ps at the first point of its table. runs/eco-1.rst records the ECO's figures and timing before and
 after, and doc/eco1_cells.png shows its cells on the routed layout.
 
 Sign-off

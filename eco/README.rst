@@ -54,9 +54,11 @@ Build
        views/release-1.1.
    * - ``make eco-signoff``
      - The project's checks on the ECO's layout (view QA, the frozen exceptions, floorplan, clock trees, SLVT share,
-       scan shift, four-state reset check, unit benches) and its sign-off run.
+       scan shift, four-state reset check, unit benches, the run to 65,535 hypotheses) and its sign-off run.
    * - ``make eco-count-max``
      - One RTL run that drives the hypothesis count to 65,535. It stays out of CI and of the gate-level simulation.
+   * - ``make eco-scan-enable-timing``
+     - The arrival of a ``scan_en`` change on the ECO's layout, after ``make eco-clock-trees``. No sign-off check.
    * - ``make doc/eco1_cells.png``
      - The routed layout with the ECO's cells marked (``picture.py``).
 

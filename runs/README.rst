@@ -172,3 +172,5 @@ Records
   timing before and after, the tests and mutants, and the picture.
 - ``release-1.2.rst``: release 1.2: both configurations' verdicts, check tables, frozen figures, run times and the
   views' checksums.
+- ``release-1.2-paths.txt``: the worst paths by group of release 1.2's ECO configuration, written by ``make paths``
+  from its release run (generated, with its command in the first line).

@@ -38,8 +38,8 @@ PATH and CI=true and on 8 threads, and passed. Its mutants check now passes as w
 From ECO 1 on, CI also applies the ECO's patches to a copy, runs the copy's model tests (95) and sign-off's design,
 bench, coverage and mutants on signoff/zumaia_hge_eco1.toml. A clean clone of commit 5681990 ran .ci/run in 1,082 s
 (18 minutes) and passed, with an environment of only PATH and CI=true, while a whole sign-off run of the ECO held
-eight further cores. The ECO's sign-off part took 409 s of it, and the mutants of both configurations passed. A run on
-an otherwise idle machine was not made.
+eight further cores. The ECO's sign-off part took 409 s of it, and the mutants of both configurations passed. That
+commit was not run on an idle machine; the next trial was.
 
 A clean clone of commit 645389f (release 1.2's record on top of commit 7e18673, with nothing that CI builds changed)
 ran .ci/run in 1,020 s (17 minutes) on this machine while nothing else ran, with an environment of only PATH and

@@ -127,12 +127,20 @@ Sign-off slack before (release 1.1) and after (ECO 1), in ns:
      - +0.024
      - +0.024
 
-The worst func path at FF and TT runs from ``result_tready`` to ``result_tdata``, as in release 1.1. The count beat's
-new gates load the net behind that port, and the repair buffered it for them (``rebuffer13580``), which costs the
-port's paths 20 to 36 ps. Release 1.1's port figures are from ``make paths`` on its release run
-(runs/release-1.0-paths.txt, on the layout that release 1.1 keeps byte for byte), the ECO's from ``make paths`` on
-the ECO's record run. No setup or hold repair changed an uncertainty, a margin or a constraint; the stage repairs
-with the release flow's margins (10 ps setup, 5 ps hold).
+The worst func path at FF and TT runs from ``result_tready`` into the result unit, as in release 1.1. The count
+beat's new gates load the net behind that port, and the repair buffered it for them (``rebuffer13580``), which costs
+the port's paths 20 to 36 ps. The SS model's setup time of ``result_tready`` rises with it, from 36.7 to 77.8 ps at
+the first point of its table. The port figures of both releases are from ``make paths`` and its func_TT case on the
+clean build of release 1.2 (commit 7e18673), one run on each configuration's release run. Release 1.1's equal
+runs/release-1.0-paths.txt, and the ECO's are in runs/release-1.2-paths.txt.
+
+The repair ran on estimated wires with the release flow's margins (10 ps setup, 5 ps hold), and no setup or hold
+repair changed an uncertainty, a margin or a constraint. Its setup pass began with 8 endpoints under the margin, at
+clock-gate enables in the control and the lanes (the worst ``u_core.u_control.u_cg_score.u_icg/ENA``), and ended
+with none. It sized 5 of the new cells (3 up, 2 down) and inserted 5 buffers: two on ``scan_en`` for the scan
+enables of the 19 new flops, and three on nets that the new gates load, which now also carry some start-cell loads.
+The hold pass found nothing to repair. The frozen check counts no resized start cell, so the 5 sizes were all of new
+cells.
 
 Tests
 -----

@@ -23,10 +23,12 @@ Verdicts
     release run, release 1.1:    SIGNOFF PASS zumaia_hge: 31 passed; not applicable: frozen, antenna, levels
     release run, ECO 1:          SIGNOFF PASS zumaia_hge_eco1: 32 passed; not applicable: antenna, levels
 
-All four end in **SIGNOFF PASS**, so the shipped block, version 2, is signed off at commit 7e18673. signoff/pending is empty. The record check passed in every run with every figure as in
-runs/signoff.csv, for both configurations, so no ``--record`` run was needed: release 1.1's figures equal those of
-release 1.1's own release run, and ECO 1's equal those of the ECO's record run on the development build of commit
-5681990, to the last digit (setup +0.034148 ns, hold +0.008962 ns, 116 cells added, 317 nets rerouted).
+All four end in **SIGNOFF PASS**, so the shipped block, version 2, is signed off at commit 7e18673.
+signoff/pending is empty. The record check passed in every run, for both configurations, so no ``--record`` run was
+needed. Its 16 figures equal those in runs/signoff.csv to the last digit: release 1.1's those of its own release
+run, and ECO 1's those of the ECO's record run on the development build of commit 5681990 (setup +0.034148 ns, hold
++0.008962 ns). The record check does not compare the frozen figures, but they equal those of that development build
+in runs/eco-1.rst (116 cells added, 26 removed, 317 nets rerouted).
 
 Release 1.1 still rebuilds from the frozen sources: its routed DEF is byte for byte that of releases 1.0 and 1.1
 (SHA-256 e1394455d9d4c58f...), its views equal those in views/release-1.1/, and the lock check found the 144 locked
@@ -124,6 +126,13 @@ After the release runs, ``make scan-enable-timing`` ran on the ECO's layout of t
 given to make (LAYOUT_STAGES=0 LAYOUT_DIR=build/eco/layout), and again as ``make eco-scan-enable-timing``, the target
 added for it in the next commit, with the same figures: a change of ``scan_en`` reaches its 16,485 pins between
 0.020 and 1.178 ns at SS (release 1.1: 0.014 and 1.165), and the integration notes' window for it follows.
+
+``make paths`` on both configurations' release runs gave the worst path of each group. Release 1.1's equal
+runs/release-1.0-paths.txt line for line, and the ECO's are in runs/release-1.2-paths.txt. Beyond the paths from
+``result_tready`` (runs/eco-1.rst, section Timing), the ECO moved three groups by more than 2 ps. The reset
+synchronizer's path to the schedule SRAM lost 19 ps in its cells, to +179 ps at SS, and the cause was not traced.
+The register port's worst output path now starts at ``reg_rdata[4]``, one of the two read-data registers that
+the version changed, and lost 35 ps of its 2 ns margin at SS. The SRAM group lost 9 ps at FF.
 
 Frozen figures
 --------------
