@@ -48,3 +48,6 @@ configurations passed; the flow through placement, the equivalence proof, the ea
 SLVT checks took the rest. In this trial the lock check was not applicable: sign-off found no locked copies beside the
 clone, which was made in a folder of its own. The release runs, made from a clone beside them, compared them and
 passed (runs/release-1.2.rst). CI's budget is 20 minutes, so the margin is three minutes on this machine.
+
+A clean clone of commit bce48d5, which adds records, documents and one make target outside CI, ran .ci/run the same
+way in 963 s and passed.
