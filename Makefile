@@ -30,6 +30,7 @@ all: gds
 include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
+include spares/spares.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
@@ -141,10 +142,41 @@ slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Release 1.1 is rebuilt and judged first, then ECO 1 on its routed database.
+# Release 1.1 is rebuilt and judged first, then ECO 1 on its routed database
+# (release 1.2), then the spare cells on the ECO's routed database (release
+# 1.3). Each configuration's sign-off run starts in the background as soon as
+# its layout and views are built, with a pinned number of jobs, so that the
+# three runs go side by side; their logs are in $(SIGNOFF_LOGS) and each
+# verdict is printed at the end.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+signoff_background = (signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).status) &
+
 signoff: gds
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) views || status=1; \
+	$(call signoff_background,$(DESIGN)) \
+	$(MAKE) release-checks || status=1; \
+	$(MAKE) eco-gds eco-views || status=1; \
+	$(call signoff_background,$(DESIGN)_eco1) \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) spares-gds spares-views || status=1; \
+	$(call signoff_background,$(DESIGN)_spares) \
+	$(MAKE) spares-checks || status=1; \
+	wait; \
+	for name in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares; do \
+	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$$name: |"; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || status=1; \
+	done; \
+	exit $$status
+
+# the project's own checks of release 1.1's layout
+.PHONY: release-checks
+release-checks:
+	status=0; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-f2q || status=1; \
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl || status=1; \
@@ -152,8 +184,6 @@ signoff: gds
 	$(MAKE) slvt-share || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

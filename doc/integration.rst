@@ -903,6 +903,131 @@ from those of release 1.1 in that port's arcs: the SS model's setup time of ``re
 77.8 ps at the first point of its table. runs/eco-1.rst records the ECO's figures and timing before and
 after, and doc/eco1_cells.png shows its cells on the routed layout.
 
+Spare cells
+-----------
+
+Release 1.3 is release 1.2 with spare cells, so that a functional fix after tape-out can be made in metal and vias
+alone. The groups are added by a scripted stage (``spares/layout.tcl``) on release 1.2's routed database, the ECO's
+final layout, and judged by a sign-off configuration of their own (signoff/zumaia_hge_spares.toml) with the same
+limits. The function does not change: the design, bench, model and cases are ECO 1's patched copy, version 2.
+
+The plan
+~~~~~~~~
+
+The plan is computed from release 1.2's routed DEF by ``spares/spares.py plan`` (``make spares-plan``), which
+writes the groups, the place aimed at for each, and every cell with its master and the tie net of each input. The
+stage builds exactly that, and ``make spares-check`` holds the final layout to it.
+
+*The group.* A standard group has 13 spare cells and 2 tie cells, all of the RVT flavour (``_ASAP7_75t_R``), which 73%
+of release 1.2's cells use, so that the SLVT share does not move. Every kind is a cell the netlist already uses, and
+none is on the flow's don't-use list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Kind (name, master)
+     - Number
+     - Why
+   * - ``nand2``, NAND2x1
+     - 2
+     - an enable or a qualified select (with an inverter, an AND); two, since an enable and its complement or two
+       qualified terms are the commonest fix
+   * - ``nor2``, NOR2x1
+     - 2
+     - an OR of two conditions, a clear term; two for the same reason
+   * - ``inv``, INVx1
+     - 2
+     - an inversion, the complement of a select, and the inverter that turns an AOI22 into a 2:1 multiplexer
+   * - ``aoi21``, AOI21x1 and ``oai21``, OAI21x1
+     - 1 each
+     - a gated enable or a set/clear term in one cell (an AND-OR or OR-AND with inversion)
+   * - ``aoi22``, AOI22x1 and ``oai22``, OAI22x1
+     - 1 each
+     - a select between two sources (with the inverter a 2:1 multiplexer), or a compare of two bit pairs
+   * - ``xor2``, XOR2x1
+     - 1
+     - a compare bit or a conditional inversion; with an inverter an XNOR
+   * - ``buf``, BUFx6f
+     - 1
+     - a driver for a few hundred µm of wire, for a fix whose source or load lies beyond the group
+   * - ``flop``, SDFHx1
+     - 1
+     - a held bit, the scan flop that the design's registers use
+   * - ``tielo``, TIELOx1
+     - 2
+     - the constants of the group's inputs, 16 inputs on each tie net at most
+
+*Count and spread.* The open row points are the centres of the row sites that an ordinary cell may take: every row
+site outside the macros and their 1.08 µm halos, the bank fences and the two placement blockages by the notch's inner
+corner (the notch itself has no rows). Every such point must lie within 25 µm (Manhattan) of a cell of a group. The
+plan places groups on a diamond lattice of 22 µm (rows of points 22 µm apart, 44 µm along a row, every other row
+shifted by 22 µm), moves each lattice point to the nearest site that is at least 4 µm from the core's edges
+(the pins' access) and 3 µm from a halo, a fence or a blockage, and adds a group where points are then left farther
+than 22 µm from every group, which leaves 3 µm for the spread of a group's cells. It then adds three groups beside
+each unit where functional fixes land (ECO 1's cells, doc/eco1_cells.png), at the centres of three clusters of the
+unit's cells: the control (``ctl0`` to ``ctl2``), the result unit (``res0`` to ``res2``) and the register port
+(``reg0`` to ``reg2``). That gives 69 lattice groups and 9 unit groups of the standard mix. With 8 fence groups (below)
+there are 86 groups, 1,054 spare cells (1.41% of release 1.2's 74,555 placed cells) and 164 tie cells, 1,218 cells
+in all. None lies in the notch, a halo or a blockage.
+
+*Fenced channels.* The bank channels are exclusive fences of the bank read registers (section `Outline`_ and the
+floorplan script), so the 25 µm rule does not reach into them, and no group of the standard mix may enter them. Each
+of the eight fences takes one small group as a member of its region (``bank0`` to ``bank7``, after the bank): a
+NAND2, a NOR2, an inverter, an AOI22 and a scan flop, with one tie cell. A fix to a bank's read path is made with its
+own fence's group; the two fences of a channel abut, so a fix may also reach the other fence's group in metal. A
+larger fix in a channel draws on the lattice groups beside the channel's mouth, which stand within 25 µm of its ends.
+
+*Ties.* Every input of a spare gate and of a spare flop, but the flop's clock, is on a tie net of its own group
+(``spare_<group>_tie_<n>``), driven by a TIELO cell of that group; no tie net reaches another group. Every output is
+left unconnected, and with all inputs low each output stands at a constant (NAND2, NOR2, INV, AOI and OAI at 1, XOR2
+and the buffer at 0, the flop's QN at 1 after the first edge).
+
+*Spare flops.* A register whose clock pin is tied is unclocked to the timer, which the constrained check fails, and
+the constraints are locked, so each spare flop is clocked from the core_clk leaf net whose driver is nearest its
+group, one spare flop to a leaf. D, SI and SE are tied low, QN is open, and the flop is in no scan chain. Of the 86
+leaves taken, 70 are behind a clock gate (the nearest leaf is most often a gated one); the stage's list of added
+cells says which. The
+clock-tree script counts the added load and skew (section `Clocks`_ and runs/spares-1.rst).
+
+*A metal-only change with the spares.* The cells stay in place, so only metal and vias change:
+
+* A gate: cut the input's connection to the group's tie net (the tie net is routed again without that pin), join the
+  input to the functional net, and join the output to the load that the fix drives, cut from its old driver. An
+  input that the fix does not need stays tied.
+* The buffer: as a gate; it drives a fix's long wire, or takes over loads of a net that the fix extends.
+* A spare flop: cut D from the tie and join it to the fix's logic. If its function needs another clock (the leaf of a
+  clock gate, or a free-running leaf), cut CLK from its leaf and join it to a leaf net of that clock gate nearby. To
+  put it in a core_clk chain: cut SI and SE from the tie, join SI to the QN net of the flop ahead of it in the chain,
+  SE to ``scan_en``, and move the next flop's SI from that net to the spare's QN. The chain grows by one flop and,
+  since SDFHx1 has QN only, returns the complement of what it did, so the chain table for pattern generation changes
+  with it (as chain 23's did in ECO 1, section `ECO 1`_).
+* Fill, decaps and taps are base layers and stay: a metal-only change routes over them. The stage's fill is filler and
+  decap cells; the block has no metal fill.
+
+*Names and the list.* Spare cells are named ``spare_<group>_<kind>_<n>`` (``spare_g07_nand2_1``, ``spare_res0_flop_0``),
+tie cells ``spare_<group>_tielo_<n>``, and tie nets ``spare_<group>_tie_<n>``. The number follows an underscore,
+because several kinds end in a digit. views/zumaia_hge_spares.tsv lists every spare and tie cell with its master,
+place, orientation, group and the net on each pin (for the flop's clock, its leaf); it is generated by
+``spares/spares.py list`` (``make spares-list``) from the stage's final DEF, and the sign-off's rebuilt check compares it
+with the one built.
+
+The stage
+~~~~~~~~~
+
+The stage reads release 1.2's routed database, records every cell's place and every net's pins, removes the fill,
+creates each group's cells at the group's place with the fence groups added to their regions, connects the tie nets
+and the spare flops' clocks, and legalizes the new cells with every start cell locked. It stops if any start cell
+moved, changed master or disappeared. It then destroys the wires of every net whose pins changed (the tie nets and
+the leaves that gained a flop), routes them globally and in detail as an incremental route, fills again, checks the
+routing and writes the database, the DEF, the netlist, the chains and the list of the cells it added
+(``make spares-layout``, then ``make spares-gds`` and ``make spares-views``).
+
+The targets were set from the plan before the first sign-off run: cells added at most the plan's 1,218; no cell
+removed, resized or moved; and nets rerouted at most 1,366, twice an estimate of 683, which is the plan's 250 new or
+changed nets (164 tie nets and 86 clock leaves) at ECO 1's measured 317 rerouted nets for 116 added cells, since the
+router also moves neighbours' wires. runs/spares-1.rst gives the figures.
+
 Sign-off
 --------
 

@@ -130,12 +130,10 @@ eco-except: $(ECO_LAYOUT_DIR)/final.def
 	  print("eco-except: %d listed, missing %s, not changed %s" % (len(listed), missing[:5], extra[:5])); \
 	  sys.exit(1 if missing or extra else 0)' $(ECO_LAYOUT_DIR)/eco_cells.txt signoff/zumaia_hge_eco1.toml
 
-# sign-off of the ECO's layout, with the project's own checks on it
-.PHONY: eco-signoff
-eco-signoff:
-	$(MAKE) eco-gds
+# the project's own checks of the ECO's layout, and its sign-off with them
+.PHONY: eco-checks eco-signoff
+eco-checks:
 	status=0; \
-	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-check-views || status=1; \
 	$(MAKE) eco-except || status=1; \
 	$(MAKE) eco-check-floorplan || status=1; \
@@ -145,7 +143,12 @@ eco-signoff:
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-unit-benches || status=1; \
 	$(MAKE) eco-count-max || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
 	exit $$status
 
-include eco/bench.mk
+eco-signoff:
+	$(MAKE) eco-gds
+	status=0; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
+	exit $$status

@@ -97,15 +97,15 @@ figure = "cells_moved"
 max = 0
 
 [[rebuilt]]
-committed = "views/zumaia_hge.lef"
+committed = "views/release-1.2/zumaia_hge.lef"
 built = "$views/zumaia_hge.lef"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.lib"
+committed = "views/release-1.2/zumaia_hge_*.lib"
 built = "$views/zumaia_hge_*.lib"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.sdc"
+committed = "views/release-1.2/zumaia_hge_*.sdc"
 built = "$views/zumaia_hge_*.sdc"
 
 [[fault]]
