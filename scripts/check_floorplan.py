@@ -333,7 +333,13 @@ for found in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+(?: \+ SYNTHESIZED)? \))*
         else:
             loads[net].append((instance, pin))
 
-scan_flops = [name for name in flops if components[name][0].startswith("SDF")]
+# Spare flops (release 1.3) stand outside the chains with SE, SI and D tied low
+# until a metal-only change wires them in; make spares-check holds them to that
+# (integration notes, section Spare cells).
+spare_flops = [name for name in flops if name.startswith("spare_") and components[name][0].startswith("SDF")]
+if spare_flops:
+    notes.append(f"scan: {len(spare_flops)} spare flops (spare_*) are left out of the chain and enable checks")
+scan_flops = [name for name in flops if components[name][0].startswith("SDF") and name not in spare_flops]
 synchronizers = settings.get("synchronizer_flops", "").split()
 kept = [name for name in flops if not components[name][0].startswith("SDF") and
         any(fnmatch.fnmatchcase(name, pattern) for pattern in synchronizers)]
