@@ -984,10 +984,11 @@ left unconnected, and with all inputs low each output stands at a constant (NAND
 and the buffer at 0, the flop's QN at 1 after the first edge).
 
 *Spare flops.* A register whose clock pin is tied is unclocked to the timer, which the constrained check fails, and
-the constraints are locked, so each spare flop is clocked from the core_clk leaf net whose driver is nearest its
-group, one spare flop to a leaf. D, SI and SE are tied low, QN is open, and the flop is in no scan chain. Of the 86
-leaves taken, 70 are behind a clock gate (the nearest leaf is most often a gated one); the stage's list of added
-cells says which. The
+the constraints are locked, so each spare flop is clocked from the nearest core_clk leaf net: once the flop has its
+place, it joins the leaf with the register nearest it, one spare flop to a leaf, so that the leaf gains the shortest
+wire. D, SI and SE are tied low, QN is open, and the flop is in no scan chain. Of the 86 leaves taken, 65 are behind
+a clock gate (the nearest leaf is most often a gated one); the stage's log says which, and the list names each
+flop's leaf. The
 clock-tree script counts the added load and skew (section `Clocks`_ and runs/spares-1.rst).
 
 *A metal-only change with the spares.* The cells stay in place, so only metal and vias change:

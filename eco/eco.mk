@@ -152,3 +152,5 @@ eco-signoff:
 	$(MAKE) eco-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
 	exit $$status
+
+include eco/bench.mk

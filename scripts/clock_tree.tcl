@@ -54,11 +54,23 @@ proc latency {pin corner clock} {
 }
 
 set failures {}
+set spare_rows {}
 set rows [list [join {corner clock registers least_ps mean_ps most_ps skew_ps memories_least_ps memories_most_ps} \t]]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
-    set pins [all_registers -clock $clock -clock_pins]
+    # Spare flops (release 1.3) drive nothing until a metal-only change uses
+    # them, so their clock pins get rows of their own and stay out of the
+    # clock's skew; their load on the leaves counts in every other register.
+    set pins {}
+    set spare_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match spare_* [get_full_name $pin]]} {
+            lappend spare_pins $pin
+        } else {
+            lappend pins $pin
+        }
+    }
     set memory_pins {}
     foreach macro $macros {
         foreach cell [get_cells -quiet * -filter "ref_name == $macro"] {
@@ -84,11 +96,27 @@ foreach clock [all_clocks] {
 
     foreach corner $corners {
         set times {}
+        set arrivals [open [file rootname $report]_${name}_$corner.tsv w]
         foreach pin $pins {
             set time [latency $pin $corner $name]
             if {$time ne ""} {
                 lappend times $time
+                puts $arrivals "[get_full_name $pin]\t[format %.2f $time]"
             }
+        }
+        close $arrivals
+        set spare_times {}
+        foreach pin $spare_pins {
+            set time [latency $pin $corner $name]
+            if {$time ne ""} {
+                lappend spare_times $time
+            }
+        }
+        if {[llength $spare_times]} {
+            lappend spare_rows [join [list $corner "$name spares" [llength $spare_times] \
+                                          {*}[lmap value [list [tcl::mathfunc::min {*}$spare_times] \
+                                                  [expr {[tcl::mathop::+ {*}$spare_times] / [llength $spare_times]}] \
+                                                  [tcl::mathfunc::max {*}$spare_times]] { format %.1f $value }] - - -] \t]
         }
         if {![llength $times]} {
             lappend failures "$name reaches no register at $corner"
@@ -115,6 +143,7 @@ foreach clock [all_clocks] {
     }
 }
 
+set rows [concat $rows $spare_rows]
 set handle [open $report w]
 puts $handle [join $rows \n]
 close $handle

@@ -78,15 +78,21 @@ while {[llength $front]} {
     }
     set driver [$net getFirstOutput]
     if {$registers && $driver ne "NULL"} {
-        dict set leaves [$net getName] [list {*}[center [$driver getInst]] $gated]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+                lappend sinks {*}[center $inst]
+            }
+        }
+        dict set leaves [$net getName] [list $gated $sinks]
     }
 }
 puts "spares: [dict size $leaves] core_clk leaves"
 
 # groups
 set spare_cells {}
-set leaf_taken [dict create]
-set flop_leaf {}
+set spare_flops {}
 foreach group $spare_groups {
     lassign $group name kind x y region cells
     set gx [expr {round($x * $dbu)}]
@@ -119,29 +125,12 @@ foreach group $spare_groups {
             [$inst findITerm $pin] connect [dict get $nets $net_name]
         }
         if {[string match SDFH* $master_name]} {
-            set best ""
-            dict for {leaf place} $leaves {
-                if {[dict exists $leaf_taken $leaf]} continue
-                lassign $place lx ly
-                set distance [expr {abs($lx - $gx) + abs($ly - $gy)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $leaf]
-                }
-            }
-            set leaf [lindex $best 1]
-            dict set leaf_taken $leaf $cell_name
-            [$inst findITerm CLK] connect [$block findNet $leaf]
-            lappend flop_leaf [list $cell_name $leaf [lindex [dict get $leaves $leaf] 2] [expr {[lindex $best 0] / double($dbu)}]]
+            lappend spare_flops $inst
         }
         lappend spare_cells $inst
     }
 }
 puts "spares: [llength $spare_cells] cells in [llength $spare_groups] groups"
-foreach item $flop_leaf {
-    lassign $item cell leaf gated distance
-    puts [format "spares: %s clocked from %s%s, its buffer %.1f um from the group" $cell $leaf \
-              [expr {$gated ? " (behind a clock gate)" : ""}] $distance]
-}
 
 proc lock_start_cells {} {
     foreach inst [$::block getInsts] {
@@ -190,6 +179,35 @@ foreach group $spare_groups {
     }
 }
 puts [format "spares: every spare within %.2f um of its group's target" $spread]
+
+# clocks of the spare flops
+# Each spare flop, now in its place, joins the core_clk leaf with the register
+# nearest it, one spare flop to a leaf, so that the leaf gains the shortest
+# wire and its other registers keep their clock arrival.
+set leaf_taken [dict create]
+set flop_leaf {}
+foreach inst $spare_flops {
+    lassign [center $inst] fx fy
+    set best ""
+    dict for {leaf item} $leaves {
+        if {[dict exists $leaf_taken $leaf]} continue
+        foreach {sx sy} [lindex $item 1] {
+            set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $leaf]
+            }
+        }
+    }
+    set leaf [lindex $best 1]
+    dict set leaf_taken $leaf [$inst getName]
+    [$inst findITerm CLK] connect [$block findNet $leaf]
+    lappend flop_leaf [list [$inst getName] $leaf [lindex [dict get $leaves $leaf] 0] [expr {[lindex $best 0] / double($dbu)}]]
+}
+foreach item $flop_leaf {
+    lassign $item cell leaf gated distance
+    puts [format "spares: %s clocked from %s%s, its nearest register %.1f um away" $cell $leaf \
+              [expr {$gated ? " (behind a clock gate)" : ""}] $distance]
+}
 
 # routing of the new nets and the leaves that gained a flop
 set rerouted {}

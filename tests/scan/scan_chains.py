@@ -276,6 +276,12 @@ class Graph:
 
 def trace(graph, chains, max_length):
     flops = {name for name, instance in graph.netlist.instances.items() if SCAN_FLOP.match(instance["cell"])}
+    # Spare flops (release 1.3) stay out of the chains, with SE tied low, until a
+    # metal-only change wires them in (integration notes, section Spare cells).
+    spares = {name for name in flops if name.startswith("spare_")}
+    if spares:
+        print(f"scan chains: {len(spares)} spare flops (spare_*) left out of the chain and enable checks")
+    flops -= spares
     owner = {}
     results = []
     errors = list(graph.problems)
