@@ -213,6 +213,7 @@ foreach item $flop_leaf {
 set rerouted {}
 foreach net [$block getNets] {
     set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
         lappend rerouted $name
         set wire [$net getWire]
