@@ -27,3 +27,17 @@ zumaia_hge_eco1,setup_slack_ns,0.034148
 zumaia_hge_eco1,synth_cells,64697
 zumaia_hge_eco1,timed_endpoints,67006
 zumaia_hge_eco1,wire_length_um,585280
+zumaia_hge_spares,bench_lane_rate,0.4988
+zumaia_hge_spares,cell_area_um2,12514.9
+zumaia_hge_spares,core_area_um2,44239.2
+zumaia_hge_spares,die_area_um2,46084.5
+zumaia_hge_spares,excepted_endpoints,348
+zumaia_hge_spares,exceptions,8
+zumaia_hge_spares,hold_slack_ns,0.008961
+zumaia_hge_spares,max_delays_ns,1
+zumaia_hge_spares,period_ns,1
+zumaia_hge_spares,power_mw,59.192
+zumaia_hge_spares,setup_slack_ns,0.03411
+zumaia_hge_spares,synth_cells,64697
+zumaia_hge_spares,timed_endpoints,67006
+zumaia_hge_spares,wire_length_um,586482
