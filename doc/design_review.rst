@@ -230,3 +230,83 @@ worked through against the change before the patch was laid out.
        if a new register is on it or on no chain.
      - ECO stage check, seen to fail with the choice turned to the reg_clk chain; scan shift through every chain of
        the ECO's layout. State: passed (runs/eco-1.rst).
+
+Hazards of the spare cells
+--------------------------
+
+Release 1.3 adds spare cells to release 1.2's routed layout (integration notes, section Spare cells). Each hazard
+below names the test or run that covers it; the states are those of the runs in runs/spares-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - SP-1
+     - A spare gate input floats: the gate draws crowbar current, its output toggles and the spare leaks or adds
+       noise.
+     - high
+     - Every input of every spare gate and flop, but the flop's clock, is on a tie net of its own group, driven by a
+       TIELO cell of that group.
+     - ``make spares-check`` (ties), seen to fail with one input cut from its tie net (fault
+       ``spare_input_untied``); sign-off lvs and routing (no open net). State: passed (runs/spares-1.rst); the fault was seen to fail the check.
+   * - SP-2
+     - A spare flop with its clock pin tied is an unclocked register, which the constrained check fails; a spare flop
+       in a scan chain lengthens the chain and flips its parity before any fix uses it.
+     - high
+     - Each spare flop is clocked from the nearest core_clk leaf net, with D, SI and SE tied low and QN open, and is in
+       no chain. The floorplan check and the scan shift simulation leave spare flops out of their chain items and
+       count them.
+     - Sign-off constrained and clocks; ``make spares-check`` (flops: each on a core_clk leaf, SI on its tie, QN
+       open); ``make spares-scan-shift`` (40 chains, lengths as in release 1.2). State: passed: constrained and clocks in the sign-off run of e41b3b6, 86 flops on core_clk leaves in no chain, scan shift
+       through all 40 chains with 123 to 421 flops as in release 1.2.
+   * - SP-3
+     - The added spare flops load the clock leaves, so the registers on those leaves see their clock later, and skew
+       and insertion move.
+     - medium
+     - One spare flop to a leaf, on the leaf with the register nearest the flop once it is placed, so that the leaf
+       gains the shortest wire. A first choice by the distance to the leaf buffer took buffers up to 63 µm away and
+       raised the SS skew of core_clk from 31.0 to 33.7 ps.
+     - ``make spares-clock-trees`` against ``make eco-clock-trees``, with the spare flops in rows of their own and
+       each register's arrival compared. State: skew and insertion at the registers within 1.0 ps of release 1.2 at SS, TT and FF; register by register up to
+       +10.0 ps at SS (55 registers over 5 ps, the bank 4 read registers the most), which sign-off's slack and clock
+       checks passed. Not unchanged register by register; listed as a weakness.
+   * - SP-4
+     - A tie net reaches across groups, so a metal-only change that cuts one group's tie disturbs another, or a long
+       tie net crowds the routing.
+     - low
+     - The plan gives each group its own tie cells and nets (``spare_<group>_tie_<n>``), 16 inputs a net at most.
+     - ``make spares-check`` (ties: each tie cell drives only its own group). State: passed.
+   * - SP-5
+     - Spares crowd the congested area by the notch's inner corner or stand where they block the pins' access.
+     - medium
+     - Group places keep 3 µm from every macro halo, fence and placement blockage (the blockages by the inner corner
+       among them) and 4 µm from the core's edges.
+     - ``make spares-check`` (keep-out); the stage's incremental route and sign-off routing with no marker; the
+       floorplan check (pins). State: passed: no spare in a halo, fence or blockage, the 250 nets routed with no marker, the floorplan check
+       90 of 90.
+   * - SP-6
+     - Spares of a faster flavour move the SLVT share, and spare leakage raises the block's power.
+     - low
+     - All spares and ties are RVT, the flavour of 73% of release 1.2's cells.
+     - ``make spares-slvt-share``; sign-off power before and after (runs/spares-1.rst). State: passed: SLVT 0.1% as before; leakage +0.14 µW, total power +0.051 mW at TT (runs/spares-1.rst).
+   * - SP-7
+     - Routing the tie nets and the clock leaves moves signed-off wires of other nets and costs them timing.
+     - medium
+     - Only nets whose pins changed lose their wires; the router may still move neighbours, which the frozen check
+       counts against a target set from the plan.
+     - Sign-off frozen and goals (nets rerouted against at most 1,366), slack at SS and FF before and after.
+       State: passed: 332 nets rerouted (82 neighbours), setup at SS −0.04 ps and hold at FF −0.001 ps.
+   * - SP-8
+     - Fill or another base-layer shape stands where a later metal-only change needs to work, so that change would
+       have to touch a base layer.
+     - high
+     - The fill is filler and decap cells only, which the change routes over; the block has no metal fill. A trial
+       wires one spare NAND2 and one spare flop in metal and vias alone.
+     - ``make spares-trial``: its configuration keeps base_layers, placement, pins, pin order and outline against
+       the spare layout, with --only frozen,routing,drc,lvs. State: passed: 0 base-layer changes, 5 nets rerouted, routing, DRC and LVS
+       clean on the trial layout of commit e41b3b6 (runs/spares-1.rst).

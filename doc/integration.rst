@@ -6,9 +6,10 @@ SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` a
 each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
 handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.1
 (commit ccce1d4), which is byte for byte that of release 1.0 (commit 91d0ecf). A figure that names run signoff-2 was
-read on the earlier build of commit b8014a8 and is repeated by the release run. The shipped block is release 1.2,
-which is that layout with ECO 1 (section `ECO 1`_): where the ECO moved a figure, sections `ECO 1`_ and `Sign-off`_
-give the figure of release 1.2; the others hold for both releases.
+read on the earlier build of commit b8014a8 and is repeated by the release run. The shipped block is release 1.3,
+which is that layout with ECO 1 (release 1.2, section `ECO 1`_) and then with spare cells (section `Spare cells`_):
+where the ECO or the spares moved a figure, sections `ECO 1`_, `Spare cells`_ and `Sign-off`_ give the figure of the
+release concerned; the others hold for all three releases.
 
 Outline
 -------
@@ -520,7 +521,9 @@ The table is from release 1.1's layout. On release 1.2's layout (``make eco-cloc
 7e18673) the script counts 16,153 ``core_clk`` registers, the 19 new ones included, and every least, mean and most
 figure lies within 0.2 ps of the table's, with the same skew to 0.1 ps. Release 1.2's models give ``core_clk`` 232.5
 to 284.9 ps at SS and 135.4 to 164.7 ps at FF, and ``reg_clk`` 86.1 to 94.4 ps at SS and 53.3 to 57.9 ps at FF, so
-the pin figures above stand for both releases within 0.2 ps.
+the pin figures above stand for both releases within 0.2 ps. On release 1.3's layout (``make spares-clock-trees``)
+the 16,153 registers' least, mean and most figures and skew lie within 1.0 ps of release 1.2's at every corner;
+the 86 spare flops are reported apart (runs/spares-1.rst).
 
 The Liberty timing models are written from the routed database with the clocks propagated through these trees. Each
 arc is therefore taken from the macro's clock pin, and the insertion delay is already in it. Clock-to-output times
@@ -780,12 +783,15 @@ Views
 -----
 
 The macro is handed over as an abstract LEF, Liberty timing models at SS and FF, the routed netlist, SPEF at SS and
-FF, an SDC for each mode and the GDS. The shipped block is release 1.2, version 2 of the block, whose layout is
-ECO 1 on the routed database of release 1.1 (section `ECO 1`_). Its views replace those of release 1.1: they are
-committed under views/ and built into build/eco/views/ by ``make eco-views``. Release 1.1's views stay committed
-under views/release-1.1/ and are built into build/views/, so that the two sets never overwrite each other in one
-build. ``make views`` writes release 1.1's set from its routed database into build/views/, and ``make eco-views``
-writes the shipped set the same way from the ECO's. The steps are the same for both: the
+FF, an SDC for each mode and the GDS. The shipped block is release 1.3, version 2 of the block with spare cells,
+whose layout is release 1.2's (ECO 1 on the routed database of release 1.1, section `ECO 1`_) with the spare groups
+(section `Spare cells`_). Its views are committed under views/, with the list of spare cells
+(views/zumaia_hge_spares.tsv), and built into build/spares/views/ by ``make spares-views``. Release 1.2's views stay
+committed under views/release-1.2/ and are built into build/eco/views/ by ``make eco-views``; release 1.1's stay under
+views/release-1.1/ and are built into build/views/ by ``make views``. Each configuration's rebuilt check compares its
+own set, so that no set overwrites another in one build. The spares drive nothing and stand inside the macro, so
+release 1.3's abstract equals release 1.2's byte for byte; its models and SDC files differ only in the clock
+arrivals that the spare flops' load moved. The steps are the same for all three: the
 abstract from the routed DEF (``scripts/abstract_lef.py``), and each timing model in a session with one corner loaded
 and from an SDC without the input driving cells, which the writer would count into every arc. ``make check-views``
 holds them to the routed DEF and to flat timing of the routed netlist with its SPEF at each corner
@@ -822,17 +828,22 @@ the shipped set.
        clock arrival.
      - Nothing.
    * - Netlist
-     - build/eco/views/zumaia_hge.v
+     - build/spares/views/zumaia_hge.v
      - Flat routed gate netlist.
      - Taps, fillers, decaps and supply connections.
    * - Parasitics
-     - build/eco/views/zumaia_hge_SS.spef, build/eco/views/zumaia_hge_FF.spef
+     - build/spares/views/zumaia_hge_SS.spef, build/spares/views/zumaia_hge_FF.spef
      - Extraction with the kit's one set of rules, so every net has the same total capacitance in both.
      - Nothing.
    * - Layout
-     - build/eco/views/zumaia_hge.gds
+     - build/spares/views/zumaia_hge.gds
      - Merged GDS, written without time stamps.
      - The SRAMs' contents, since the kit's memories are empty cells.
+   * - Spare cells
+     - views/zumaia_hge_spares.tsv
+     - Every spare and tie cell with its master, place, orientation, group and the net on each pin (section
+       `Spare cells`_).
+     - Nothing.
 
 Abstract. Each routing layer that the macro uses is obstructed over the L less one opening for each pin shape on
 that layer. A signal pin's opening runs from the pin out to the die edge that it faces, and stands off the pin and
