@@ -1028,12 +1028,12 @@ The stage
 ~~~~~~~~~
 
 The stage reads release 1.2's routed database, records every cell's place and every net's pins, removes the fill,
-creates each group's cells at the group's place with the fence groups added to their regions, connects the tie nets
-and the spare flops' clocks, and legalizes the new cells with every start cell locked. It stops if any start cell
-moved, changed master or disappeared. It then destroys the wires of every net whose pins changed (the tie nets and
-the leaves that gained a flop), routes them globally and in detail as an incremental route, fills again, checks the
-routing and writes the database, the DEF, the netlist, the chains and the list of the cells it added
-(``make spares-layout``, then ``make spares-gds`` and ``make spares-views``).
+creates each group's cells at the group's place with the fence groups added to their regions, connects the tie nets,
+and legalizes the new cells with every start cell locked. It stops if any start cell moved, changed master or
+disappeared. It then joins each spare flop to its leaf, destroys the wires of every signal net whose pins changed
+(the 164 tie nets and the 86 leaves that gained a flop), routes them globally and in detail as an incremental route,
+fills again, checks the routing and writes the database, the DEF, the netlist, the chains and the list of the cells
+it added (``make spares-layout``, then ``make spares-gds`` and ``make spares-views``).
 
 The targets were set from the plan before the first sign-off run: cells added at most the plan's 1,218; no cell
 removed, resized or moved; and nets rerouted at most 1,366, twice an estimate of 683, which is the plan's 250 new or
