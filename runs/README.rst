@@ -153,6 +153,34 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS in both configurations with --release (release 1.1: 31 passed; ECO 1: 32 passed); record unchanged
+   * - spares 1, first whole sign-off run of the spare configuration (leaves chosen by their buffer's distance)
+     - fa8e495
+     - spare stage, routed, GDS
+     - +0.034
+     - 0
+     - +0.008
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF FAIL: rebuilt (views not yet committed), faults (the scan shift simulation failed on the spare flops
+       outside the chains), record (no row yet); fixed in the next commits
+   * - spares 1, whole sign-off run with --record (leaves chosen by their nearest register)
+     - e41b3b6
+     - spare stage, routed, GDS
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --record (1,218 cells added, 0 removed, 332 nets rerouted)
+   * - spares 1, metal-only trial (frozen, routing, drc, lvs only)
+     - e41b3b6
+     - trial layout, routed, GDS
+     - not run
+     - not run
+     - not run
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PARTIAL with 4 of 4 checks passed (0 base-layer changes, 5 nets rerouted)
 
 Records
 -------
@@ -174,3 +202,5 @@ Records
   views' checksums.
 - ``release-1.2-paths.txt``: the worst paths by group of release 1.2's ECO configuration, written by ``make paths``
   from its release run (generated, with its command in the first line).
+- ``spares-1.rst``: release 1.3's spare cells on release 1.2's routed database: the plan against the targets, the
+  frozen figures, the spare check, timing, power and clocks before and after, the metal-only trial and the picture.
