@@ -147,7 +147,8 @@ slvt-share: $(LAYOUT_DIR)/final.def
 # 1.3). Each configuration's sign-off run starts in the background as soon as
 # its layout and views are built, with a pinned number of jobs, so that the
 # three runs go side by side; their logs are in $(SIGNOFF_LOGS) and each
-# verdict is printed at the end.
+# verdict is printed at the end. Every file that a run reads is built before it
+# starts: the spare list, which its rebuilt check compares, too.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 signoff_background = (signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
@@ -163,7 +164,7 @@ signoff: gds
 	$(MAKE) eco-gds eco-views || status=1; \
 	$(call signoff_background,$(DESIGN)_eco1) \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) spares-gds spares-views || status=1; \
+	$(MAKE) spares-gds spares-views spares-list || status=1; \
 	$(call signoff_background,$(DESIGN)_spares) \
 	$(MAKE) spares-checks || status=1; \
 	wait; \

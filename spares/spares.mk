@@ -70,12 +70,15 @@ spares-check:
 	@test -s $(SPARE_PLAN_JSON) || { echo "spares-check: no plan $(SPARE_PLAN_JSON), run make spares-plan"; exit 1; }
 	python3 spares/spares.py check --def $(SPARE_DEF) --lef $(SPARE_LEFS) --plan $(SPARE_PLAN_JSON)
 
-# the hand-off list of every spare cell
-spares-list: views/zumaia_hge_spares.tsv
+# the hand-off list of every spare cell; the committed copy is
+# views/zumaia_hge_spares.tsv, which the spare configuration's rebuilt check
+# compares with this one, so make never writes it
+spares-list: $(SPARE_DIR)/spares.tsv
 
-views/zumaia_hge_spares.tsv: $(SPARE_LAYOUT_DIR)/final.def spares/spares.py
-	python3 spares/spares.py list --def $< --lef $(SPARE_LEFS) --plan $(SPARE_PLAN_JSON) --out $(SPARE_DIR)/spares.tsv
-	cp $(SPARE_DIR)/spares.tsv $@
+$(SPARE_DIR)/spares.tsv: $(call stamp,$(SPARE_LAYOUT_DIR)/final.def $(SPARE_PLAN) spares/spares.py)
+	python3 spares/spares.py list --def $(SPARE_LAYOUT_DIR)/final.def --lef $(SPARE_LEFS) --plan $(SPARE_PLAN_JSON) \
+	  --out $@.part
+	mv $@.part $@
 
 # the project's own checks of the spare layout, and its sign-off with them;
 # the four-state reset check runs on ECO 1's patched RTL, which the spares
