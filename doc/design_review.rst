@@ -8,7 +8,9 @@ run, which is the release run of release 1.1 (commit ccce1d4) unless the row nam
 release 1.2 (commit 7e18673), ``make signoff`` and the release runs repeated the sign-off checks, bench runs and
 project checks that the rows name, on release 1.1 and on the ECO's patched copy, and all passed
 (runs/release-1.2.rst); the unit benches of tests/unit ran in the CI trial of commit 645389f and passed
-(runs/ci-checks.rst).
+(runs/ci-checks.rst). On a clean build of release 1.3 (commit ae533df), ``make signoff`` and the release runs of
+all three configurations repeated them on the layouts of releases 1.1, 1.2 and 1.3 and passed, the spare check and
+the project's checks on the spare layout among them (runs/release-1.3.rst).
 
 Findings on the plan
 --------------------

@@ -1043,11 +1043,16 @@ router also moves neighbours' wires. runs/spares-1.rst gives the figures.
 Sign-off
 --------
 
-Release 1.2, the shipped block, is commit 7e18673. A clean build of it ran ``make signoff``, which builds and signs
-off release 1.1 and then applies ECO 1 and signs it off, and then the release run of sign-off on each configuration
-on the same build. All four ended in SIGNOFF PASS, so version 2 of the macro is signed off at that commit
-(runs/release-1.2.rst). The ECO's configuration, signoff/zumaia_hge_eco1.toml, holds the same limits as release 1.1
-and adds the frozen check against release 1.1's routed database, with the ECO's targets as goals.
+Release 1.3, the shipped block, is commit ae533df. A clean build of it ran ``make signoff``, which builds release 1.1,
+applies ECO 1 to its routed database (release 1.2) and adds the spare cells to the ECO's routed database (release
+1.3), runs the project's checks on each layout and the three configurations' sign-offs side by side, and then the
+release run of sign-off on each configuration on the same build. All six ended in SIGNOFF PASS, so version 2 of the
+macro with spare cells is signed off at that commit (runs/release-1.3.rst). The spare configuration,
+signoff/zumaia_hge_spares.toml, holds the same limits as the others and adds the frozen check against release 1.2's
+routed database, with the spare stage's targets as goals.
+
+Release 1.2 (commit 7e18673) was signed off the same way before the spares, and its configuration still passes on
+the rebuilt layout, byte for byte that of release 1.2.
 
 Release 1.1 (commit ccce1d4) was signed off the same way before the ECO, and its configuration still passes on the
 rebuilt layout, which is byte for byte that of release 1.0. Release 1.0 (commit 91d0ecf) had failed its release run
@@ -1055,7 +1060,11 @@ on mutants alone, 25 of 30 caught against a bar of 26; release 1.1 added the ben
 ratios, which catch a 26th, and the reworked abstract and models' area.
 
 The table gives the checks of release 1.2's release run; release 1.1's are the same but for frozen, which does not
-apply to it, and its goals, which are the lane rate and the die area.
+apply to it, and its goals, which are the lane rate and the die area. Release 1.3's are those of release 1.2 but for
+frozen, which holds it to release 1.2's routed database (ports, pins, pin order, outline, placement, clock tree and
+logic, with the spare flops excepted), its goals (the lane rate, the die area and the five targets of the spare
+stage), the rebuilt check, which also compares the list of spare cells, and its faults (24, the spare check's two
+among them); runs/release-1.3.rst gives its figures.
 
 .. list-table::
    :header-rows: 1

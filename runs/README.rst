@@ -181,6 +181,24 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PARTIAL with 4 of 4 checks passed (0 base-layer changes, 5 nets rerouted)
+   * - make signoff on a clean build of release 1.3 (three configurations)
+     - ae533df
+     - whole sign-off of releases 1.1, 1.2 and 1.3, views and own checks
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS in all three configurations (1.1: 31 passed; 1.2: 32; 1.3: 32)
+   * - release runs of release 1.3 on the same build (three configurations)
+     - ae533df
+     - release sign-off
+     - +0.034
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS in all three configurations with --release; record unchanged
 
 Records
 -------
@@ -204,3 +222,5 @@ Records
   from its release run (generated, with its command in the first line).
 - ``spares-1.rst``: release 1.3's spare cells on release 1.2's routed database: the plan against the targets, the
   frozen figures, the spare check, timing, power and clocks before and after, the metal-only trial and the picture.
+- ``release-1.3.rst``: release 1.3: the three configurations' verdicts, check tables, frozen figures, run times, the
+  views' checksums and the routed DEFs' checksums of all three releases.

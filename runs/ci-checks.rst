@@ -51,3 +51,8 @@ passed (runs/release-1.2.rst). CI's budget is 20 minutes, so the margin is three
 
 A clean clone of commit bce48d5, which adds records, documents and one make target outside CI, ran .ci/run the same
 way in 963 s and passed.
+
+A clean clone of commit ae533df, release 1.3, ran .ci/run in 1,101 s (18 minutes) and passed, with an environment
+of only PATH, the kit and flow paths and an empty HOME (CI was not set), while the release runs of releases 1.2 and
+1.3 held ten further cores; the mutants of both configurations passed. It was not run on an idle machine. CI is the
+same target as in release 1.2: the spare configuration is no part of it.
