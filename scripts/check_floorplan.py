@@ -336,7 +336,9 @@ for found in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+(?: \+ SYNTHESIZED)? \))*
 # Spare flops (release 1.3) stand outside the chains with SE, SI and D tied low
 # until a metal-only change wires them in; make spares-check holds them to that
 # (integration notes, section Spare cells).
-spare_flops = [name for name in flops if name.startswith("spare_") and components[name][0].startswith("SDF")]
+# A used spare, with SE off its tie net, is checked as any other scan flop.
+spare_flops = [name for name in flops if name.startswith("spare_") and components[name][0].startswith("SDF")
+               and re.fullmatch(r"spare_\w+_tie_\d+", connections[name].get("SE", ""))]
 if spare_flops:
     notes.append(f"scan: {len(spare_flops)} spare flops (spare_*) are left out of the chain and enable checks")
 scan_flops = [name for name in flops if components[name][0].startswith("SDF") and name not in spare_flops]

@@ -62,14 +62,22 @@ foreach clock [all_clocks] {
     # Spare flops (release 1.3) drive nothing until a metal-only change uses
     # them, so their clock pins get rows of their own and stay out of the
     # clock's skew; their load on the leaves counts in every other register.
+    # A used spare, whose SE is off its tie net, counts as a register.
     set pins {}
     set spare_pins {}
+    set used_spares 0
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match spare_* [get_full_name $pin]]} {
+        set register [get_full_name [get_cells -of_objects $pin]]
+        set enable [get_nets -quiet -of_objects [get_pins -quiet $register/SE]]
+        if {[string match spare_* $register] && [string match spare_*_tie_* [get_full_name $enable]]} {
             lappend spare_pins $pin
         } else {
             lappend pins $pin
+            incr used_spares [string match spare_* $register]
         }
+    }
+    if {$used_spares} {
+        puts "clock trees: $name: $used_spares used spare flops counted as registers"
     }
     set memory_pins {}
     foreach macro $macros {

@@ -278,7 +278,9 @@ def trace(graph, chains, max_length):
     flops = {name for name, instance in graph.netlist.instances.items() if SCAN_FLOP.match(instance["cell"])}
     # Spare flops (release 1.3) stay out of the chains, with SE tied low, until a
     # metal-only change wires them in (integration notes, section Spare cells).
-    spares = {name for name in flops if name.startswith("spare_")}
+    # A used spare, with SE off its tie net, is checked as any other flop.
+    spares = {name for name in flops if name.startswith("spare_")
+              and re.fullmatch(r"spare_\w+_tie_\d+", graph.net(name, "SE") or "")}
     if spares:
         print(f"scan chains: {len(spares)} spare flops (spare_*) left out of the chain and enable checks")
     flops -= spares
