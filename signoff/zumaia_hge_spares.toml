@@ -94,19 +94,19 @@ figure = "nets_rerouted"
 max = 1366
 
 [[rebuilt]]
-committed = "views/zumaia_hge.lef"
+committed = "views/release-1.3/zumaia_hge.lef"
 built = "$views/zumaia_hge.lef"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.lib"
+committed = "views/release-1.3/zumaia_hge_*.lib"
 built = "$views/zumaia_hge_*.lib"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_*.sdc"
+committed = "views/release-1.3/zumaia_hge_*.sdc"
 built = "$views/zumaia_hge_*.sdc"
 
 [[rebuilt]]
-committed = "views/zumaia_hge_spares.tsv"
+committed = "views/release-1.3/zumaia_hge_spares.tsv"
 built = "build/spares/spares.tsv"
 
 [[fault]]
