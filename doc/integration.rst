@@ -1040,6 +1040,139 @@ removed, resized or moved; and nets rerouted at most 1,366, twice an estimate of
 changed nets (164 tie nets and 86 clock leaves) at ECO 1's measured 317 rerouted nets for 116 added cells, since the
 router also moves neighbours' wires. runs/spares-1.rst gives the figures.
 
+Metal-only ECO 2
+----------------
+
+Release 1.4 is version 3 of the block, made in metal and vias alone on release 1.3's routed layout, as after
+tape-out when the base masks are fixed. Beat 8 of each result carries the ``refined`` flag in bit 14, 1 when the
+result's coefficients were last written into the best model by a refit solve, and ID_STATUS reads version 3
+(Interface, section Result stream). The RTL, model and bench changes are patches on ECO 1's patched copy
+(eco/eco2), and the layout change is a scripted stage on the spare layout, judged by signoff/zumaia_hge_eco2.toml with
+the same limits. The change plan, eco/eco2/changes.tsv, was fixed before the stage first ran, and this section
+gives its reasons.
+
+The reference netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2's patched RTL goes through the release's synthesis script with the same settings (``make eco2-synth``), and
+the result, 64,463 cells, is files.synth of the ECO 2 configuration. Against ECO 1's reference netlist
+(``make eco2-count``, eco/cones.py) it has two new registers, ``u_core.u_control.best_refined`` and
+``u_core.u_result.refined``, and two changed endpoints, ``u_core.u_result.result_tdata[14]/D`` and
+``u_regport.reg_rdata[4]/D``, with 230 gates in their cones. The routed netlist already holds every cone net but
+those of 6 gates, so a cell patch like ECO 1's would add two registers and six gates. The plan below does it with two
+spare flops and five spare gates.
+
+The change, gate by gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares come from the list of release 1.3 (views/release-1.3/zumaia_hge_spares.tsv), from the groups beside the
+units: ``res1`` lies beside the best model's registers (65.6, 114.2 µm), ``res0`` beside the result's output
+registers (49.2, 81.1 µm) and ``reg1`` beside the register port's read data (38.0, 64.7 µm). eco/eco2/changes.tsv
+gives every pin with its net before and after; the table gives each function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Function
+     - Spare cells
+     - Nets tapped, pins cut and rejoined
+     - Logic
+   * - Flag register in the control
+     - ``spare_res1_flop_0``
+     - D from its tie to ``_061551_``, the best model's refit select (INVx6 ``_110382_``, on the B2 or A1 pin of the
+       best register's 39 input multiplexers); CLK stays on ``clknet_leaf_2__016821_``
+     - ``best_refined <= ~start_frame & take_best_refit`` at each edge of the best model's gated clock, which is the
+       refit select whenever the gate is open; QN is ``eco2_best_refined_n``
+   * - Hand-over
+     - ``spare_res1_inv_0``
+     - A from its tie to ``eco2_best_refined_n``; Y drives ``eco2_load_refined``, 49 µm to ``res0``
+     - the flag, as the result unit loads it
+   * - Flag register in the result unit
+     - ``spare_res0_flop_0``
+     - D from its tie to ``eco2_load_refined``; CLK cut from ``clknet_leaf_143_core_clk`` and joined to
+       ``clknet_leaf_1__016820_``, a leaf of the result buffer's clock gate
+     - ``refined <= load_refined`` when the buffer loads; QN is ``eco2_refined_n``, and ``spare_res0_inv_0`` makes
+       ``eco2_refined``
+   * - Bit 14 of beat 8
+     - ``spare_res0_aoi22_0``, ``spare_res0_inv_1``
+     - AOI22 inputs from their ties to ``net2708`` (hold select), ``result_tdata_14_core`` (the output register's Q),
+       ``net12661`` (beat 8 load select) and ``eco2_refined``; the inverter's output ``eco2_tdata14_keep`` replaces
+       ``net2708`` on A1 and ``result_tdata_14_core`` on A2 of ``_116253_``, the AO222 that forms the register's D
+     - the AO222's first term becomes ``hold & tdata[14] | load_beat8 & refined``; its other two terms are 0 in
+       beat 8, so bit 14 of beat 8 is the held flag and every other beat is unchanged
+   * - Identifier bit 4
+     - ``spare_reg1_nand2_0``
+     - A from its tie to ``_000037_`` (QN of ``u_regport_core.complete_rdata[4]``), B to ``_030966_`` (0 when an
+       identifier read is answered); Y ``eco2_id_bit4`` replaces ``eco1_net_72`` on A1 and ``_030966_`` on A3 of
+       ``eco1_cell_54``, the AO32 that forms ``reg_rdata[4]``'s D
+     - ``complete_rdata[4] | answer_id`` while the register loads, so ID_STATUS reads 0x5A484731 with the core
+       ready; ``eco1_cell_53`` (INVx1) keeps its input and drives nothing
+
+The control's flag is clocked like the best model, from a leaf of its clock gate, and not from a free-running leaf
+with a hold select. Behind the same gate it is written exactly when the best model is, with no hold term, and its D is
+the select that already picks the refit's coefficients, so it takes one flop and no gate. A free-running leaf would
+need a multiplexer (an AOI22 and an inverter) and a tap on the gate's enable. The spare stage put
+``spare_res1_flop_0`` on the leaf of its nearest register, ``best[48]`` 0.6 µm away, which is a leaf of that gate, so
+the flop keeps its leaf. The result flag must load with the result buffer, so ``spare_res0_flop_0`` moves to a leaf
+of that gate: the leaf whose nearest sink (``count[11]``, 7.4 µm) is closest. Two leaf nets change, not four.
+
+Every spare input that the change does not use stays on its tie net, and every tie net keeps a load. The four start
+cells keep every input connected.
+
+*Scan.* Each used flop joins a core_clk chain next to a flop on its own leaf, so that the shift path needs no hold
+buffer: SI on the QN net of the flop ahead, SE on that flop's scan-enable net, and the next stage's input moved to the
+spare's QN. No spare joins the reg_clk chain. Each chain grows by one flop, and its output returns the complement of
+what it returned before, which the chain table of the scan shift simulation (build/eco2/layout/chains.tsv) carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 16 15 15
+
+   * - Chain
+     - Order
+     - Scan enable
+     - Length
+     - scan_out inverted
+   * - 29
+     - ``best[48]``, ``spare_res1_flop_0``, ``best[85]``
+     - ``net659``
+     - 421 to 422
+     - 1 to 0
+   * - 22
+     - ``count[11]``, ``spare_res0_flop_0``, ``hold10162``, ``cfg_inlier_thr[4]``
+     - ``net199``
+     - 417 to 418
+     - 1 to 0
+
+*Timing before routing.* The stage estimates every path through the plan's cells and the tapped nets' drivers with
+placement parasitics, on the start database and on the patched one (layout.log). The new nets are short but for the
+hand-over (49 µm, half a cycle of slack). The tightest is the hold select into bit 14: the AOI22 and the inverter add
+about 35 ps to the path from ``result_tready`` through ``net2708``, which the estimate gives at +7.8 ps at SS; the
+same path had +92.5 ps with release 1.3's sign-off parasitics, whose estimates run pessimistic here. ``net12661``
+gains one AOI22 input (0.6 fF) 8 µm from its buffer, and ``_061551_`` one flop input. Each spare BUFx6f has 1.12 fF
+of input at SS, more than the gates' own inputs, and no group lies beside a tapped net, so no tap is isolated by a
+buffer. At FF the new flops' paths hold by +23 ps (the chain links) and more.
+
+*Rules and targets.* No cell is added, removed, resized or moved, fill included, and timing is mended only by rewiring
+further spares. The targets, set before the first run, are cells added, removed, resized and moved 0, and nets
+rerouted at most the plan's 25 changed nets: 7 new nets, 17 nets that gain or lose pins (the tapped nets, the five
+tie nets and the two clock leaves) and ``eco1_net_72``, which loses its only load.
+
+The stage
+~~~~~~~~~
+
+``make eco2-layout`` runs the stage on release 1.3's routed database, into build/eco2/layout. layout.tcl checks that
+every start connection is the plan's, rewires the pins and cuts the tie pins by name, with no placement step, and
+removes the wires of the changed nets. The router would otherwise move neighbours' wires and clock trunks to make way
+(the spare stage's route moved 82 nets beyond its 250), so the changed nets are routed in a scratch session from the
+patched DEF (route.tcl): every other net becomes a special net, with its wires and vias as special wiring, and only
+the changed nets are routed. splice.py puts their wiring into the patched DEF, and finish.tcl reads the result,
+checks placement, supplies and the routing of the whole layout, and writes the database, DEF, netlist and chains.
+held.py then compares the final DEF with release 1.3's: every section but the nets equal, every net outside the plan
+with its entry and wires exactly, and every planned pin on its planned net. The mask list (``make eco2-masks``)
+compares the two GDS files layer by layer.
+
 Sign-off
 --------
 

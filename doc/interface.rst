@@ -260,7 +260,13 @@ statistics registers have cleared for the next frame.
      - stop reason
      - 0: fewer than four matches, no estimation. 1: the stopping rule. 2: the draw limit (MAX_DRAWS draws made). 3 is
        never sent.
-   * - [15:14]
+   * - [14]
+     - refined
+     - 1 when the result's coefficients were last written into the best model by a refit solve (its refit hypothesis
+       beat the best count, specification section Refit iterations). 0 when they were last written from a
+       minimal-sample hypothesis, for a frame whose best count stays 0 (the identity is sent), and for a frame of
+       fewer than four matches.
+   * - [15]
      - reserved
      - 0.
    * - [31:16]
@@ -268,15 +274,18 @@ statistics registers have cleared for the next frame.
      - Unsigned, the hypotheses compared outside refits in that frame, as STAT_HYPOTHESES counts them (the k of the
        stopping rule). 0 for a frame of fewer than four matches.
 
-When the hypothesis of the last draw that MAX_DRAWS allows meets the stopping rule, the reason is 1. MAX_DRAWS = 0 on a
+The refined flag follows the best model exactly, with the same priority: the frame's start clears it, a refit that
+becomes the best sets it, and a minimal hypothesis that becomes the best clears it, so a minimal new best after a
+refit best gives 0. When the hypothesis of the last draw that MAX_DRAWS allows meets the stopping rule, the reason is 1. MAX_DRAWS = 0 on a
 frame of four or more matches gives reason 2 with no hypotheses. The hypothesis count never exceeds MAX_DRAWS (see the
-specification, section Frames and results), so 16 bits hold it whole. The fields are taken with the result when the
-estimator hands it to the result unit, so a result that waits for ``result_tready`` while the next frame is estimated
+specification, section Frames and results), so 16 bits hold it whole. The fields, the refined flag among them, are taken with the
+result when the estimator hands it to the result unit, so a result that waits for ``result_tready`` while the next frame is estimated
 keeps its own, and a frame of fewer than four matches sends zeros whatever the statistics hold. The coefficients and
 every field of the count beat are bit-exact against the reference model.
 
-Version 1 of the block (release 1.1) sent the inlier count zero-extended to 32 bits in beat 8, and ID_STATUS read
-0x5A484710. Everything else is the same in both versions.
+This is version 3 of the block (release 1.4). Version 2 (releases 1.2 and 1.3) sent bit 14 as 0 and ID_STATUS read
+0x5A484720; version 1 (release 1.1) sent the inlier count zero-extended to 32 bits in beat 8, and ID_STATUS read
+0x5A484710. Everything else is the same in all three versions.
 
 Register port
 -------------
@@ -316,8 +325,8 @@ Registers marked RAZ/WI read as zero and ignore writes. Writes to read-only regi
    * - 0x000
      - ID_STATUS
      - RO
-     - 0x5A484720
-     - [31:8] identifier 0x5A4847, [7:4] version 2, [3:1] 0, [0] CORE_READY
+     - 0x5A484730
+     - [31:8] identifier 0x5A4847, [7:4] version 3, [3:1] 0, [0] CORE_READY
    * - 0x001
      - CTRL
      - RW

@@ -131,6 +131,9 @@ Number formats
    * - hypothesis count k
      - 16 bits unsigned
      - 0 to MAX_DRAWS.
+   * - refined flag
+     - 1 bit
+     - 1 when the best model's coefficients came from a refit solve.
    * - result coefficients
      - FP32
      - the exact value of the Q2.13 code, +0 for code 0.
@@ -589,7 +592,8 @@ estimated at once, and its result waits in the estimator until the earlier resul
 ``match_tready`` stays low from the end of that estimation until its result has moved to the result stream, so at
 most one result waits behind another. The beats of a result are listed in the interface document.
 
-The count beat carries the result's inlier count, the stop reason and k, the hypotheses compared outside refits. The
+The count beat carries the result's inlier count, the stop reason, the refined flag and k, the hypotheses compared
+outside refits. The
 reason is 1 when the stopping rule ended the sequence, 2 when the draw limit did, and 0 for a frame of fewer than four
 matches, which also sends k = 0. The rule is checked after each hypothesis and the limit only before the next draw, so
 a hypothesis of the last allowed draw that meets the rule gives reason 1. Every compared hypothesis comes from its own
@@ -598,6 +602,12 @@ k whole without saturation. The control latches whether the rule fired, and the 
 together with the coefficients, in the cycle in which the estimator hands the result over. A result that waits for
 ``result_tready`` while the next frame is estimated therefore keeps the reason and k of its own frame, although the
 statistics counters have cleared and count again.
+
+The refined flag is written with the best model and with its priority. The frame's start clears it with the identity,
+a refit hypothesis that beats the best count (section `Refit iterations`_) sets it, and a minimal-sample hypothesis
+that beats the best count clears it, so a minimal new best after a refit best leaves 0. It is 0 for a frame whose best
+count stays 0 and for a frame of fewer than four matches. It enters the result unit with the coefficients, like the
+reason and k, and goes out in bit 14 of the count beat (version 3 of the block).
 
 Statistics
 ==========

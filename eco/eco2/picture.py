@@ -94,9 +94,8 @@ top.shapes(layers["die"]).insert(outline)
 
 area = (marked["used"] + marked["rewired"]).bbox().to_dtype(0.001).enlarged(6.0, 6.0)
 generator = db.TextGenerator.default_generator()
-caption = (f"Release 1.4: {len(used)} used spares (red), {len(rewired)} rewired cells (orange), "
-           f"wires of {len(drawn)} changed signal nets (blue)")
-label = generator.text(caption, 0.001, 1.6)
+caption = f"Release 1.4: {len(used)} used spares (red), {len(rewired)} rewired cells (orange), {len(drawn)} nets (blue)"
+label = generator.text(caption, 0.001, 0.7)
 top.shapes(layers["label"]).insert(label.transformed(db.Trans(round(area.left * 1000), round((area.bottom - 3) * 1000))))
 
 view = lay.LayoutView()
