@@ -153,3 +153,4 @@ eco2-signoff:
 	exit $$status
 
 include eco/eco2/checks.mk
+include eco/eco2/bench.mk
