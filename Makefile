@@ -31,6 +31,7 @@ include tools/tools.mk
 include tools/checks.mk
 include eco/eco.mk
 include spares/spares.mk
+include eco/eco2/eco2.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
@@ -143,12 +144,14 @@ slvt-share: $(LAYOUT_DIR)/final.def
 
 # Every check runs, and the target fails at the end if any of them failed.
 # Release 1.1 is rebuilt and judged first, then ECO 1 on its routed database
-# (release 1.2), then the spare cells on the ECO's routed database (release
-# 1.3). Each configuration's sign-off run starts in the background as soon as
-# its layout and views are built, with a pinned number of jobs, so that the
-# three runs go side by side; their logs are in $(SIGNOFF_LOGS) and each
-# verdict is printed at the end. Every file that a run reads is built before it
-# starts: the spare list, which its rebuilt check compares, too.
+# (release 1.2), the spare cells on the ECO's routed database (release 1.3) and
+# ECO 2 in metal on the spare layout (release 1.4). Each configuration's
+# sign-off run starts in the background once its layout and views are built,
+# with a pinned number of jobs. A run peaks near 10 GB, so no more than three
+# go side by side: release 1.4's waits for release 1.1's to end. The logs are in
+# $(SIGNOFF_LOGS) and each verdict is printed at the end. Every file that a run
+# reads is built before it starts: the spare lists, which the rebuilt checks
+# compare, too.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 signoff_background = (signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
@@ -159,7 +162,7 @@ signoff: gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) views || status=1; \
-	$(call signoff_background,$(DESIGN)) \
+	$(call signoff_background,$(DESIGN)) first=$$!; \
 	$(MAKE) release-checks || status=1; \
 	$(MAKE) eco-gds eco-views || status=1; \
 	$(call signoff_background,$(DESIGN)_eco1) \
@@ -167,8 +170,12 @@ signoff: gds
 	$(MAKE) spares-gds spares-views spares-list || status=1; \
 	$(call signoff_background,$(DESIGN)_spares) \
 	$(MAKE) spares-checks || status=1; \
+	$(MAKE) eco2-gds eco2-views eco2-spare-list || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	wait $$first; \
+	$(call signoff_background,$(DESIGN)_eco2) \
 	wait; \
-	for name in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares; do \
+	for name in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares $(DESIGN)_eco2; do \
 	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$$name: |"; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || status=1; \
 	done; \
@@ -197,9 +204,11 @@ ci:
 	$(MAKE) check-f2q
 	$(MAKE) unit-benches
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-src
+	$(MAKE) eco2-src
 	python3 -m pytest -q $(ECO_SRC)/tests/model
-	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants
+	python3 -m pytest -q $(ECO2_SRC)/tests/model
+	$(MAKE) eco2-unit-benches
+	signoff run signoff/$(DESIGN)_eco2.toml --only design,bench,coverage,mutants
 	$(MAKE) repair
 	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def
