@@ -312,3 +312,95 @@ below names the test or run that covers it; the states are those of the runs in 
      - ``make spares-trial``: its configuration keeps base_layers, placement, pins, pin order and outline against
        the spare layout, with --only frozen,routing,drc,lvs. State: passed: 0 base-layer changes, 5 nets rerouted, routing, DRC and LVS
        clean on the trial layout of commit e41b3b6 (runs/spares-1.rst).
+
+Hazards of ECO 2
+----------------
+
+ECO 2 (version 3 of the block) puts the refined flag in bit 14 of the count beat and makes the change in metal and
+vias alone on release 1.3's routed layout (integration notes, section Metal-only ECO 2). Each hazard below names the
+test or run that covers it; the states are those of the runs in runs/eco-2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - E2-1
+     - A used spare flop stays on its spare leaf, a free-running core_clk leaf, so the flag is written on every edge
+       instead of with the best model or the result buffer (a wrong enable).
+     - high
+     - The control's flag sits on a leaf of the best model's clock gate, and the result's flag is moved to a leaf of
+       the result buffer's gate. The change plan names each flop's leaf.
+     - The equivalence check against the resynthesized netlist proves both registers' next state with their clock
+       gates as enables, and held.py and the spare check hold each CLK pin to the plan. State: passed on the
+       development layout (equiv 6 of 6, spare check, held nets).
+   * - E2-2
+     - The flag is not cleared by a minimal new best that follows a refit best in the same frame, so the result
+       claims a refit that its coefficients do not come from.
+     - high
+     - The flag is written from the best model's own refit select, behind its gate, so it follows every write of the
+       best model with the same priority.
+     - Bench case with a refit best and a later minimal best in one frame (1, then 0 at the end), checked against the
+       model on every result; the equivalence check. State: see runs/eco-2.rst, section Bench.
+   * - E2-3
+     - A result that waits for ``result_tready`` while the next frame is estimated sends that frame's flag.
+     - high
+     - The result unit holds the flag behind the result buffer's gate, taken in the cycle of the hand-over.
+     - Bench cases with a held result and a next frame of the opposite flag, in both orders, released one result at a
+       time; a broken copy that sends the live flag must fail. State: see runs/eco-2.rst, section Bench.
+   * - E2-4
+     - The new paths through x1 spares miss setup, the hold select into bit 14 above all, which is a
+       ``result_tready`` path, the block's tightest port paths.
+     - high
+     - Spares of the groups beside each tapped net; timing repaired only by rewiring further spares.
+     - Placement estimate in the stage before routing, and the sign-off's slack check after. State: passed; the
+       ``result_tready`` path into bit 14 is the block's worst setup path at +30.3 ps at SS (+92.5 ps before),
+       runs/eco-2.rst.
+   * - E2-5
+     - A tap loads a signed-off net that cannot be resized (the refit select ``_061551_``, the beat 8 select
+       ``net12661``, the hold select ``net2708``), slowing its other paths.
+     - medium
+     - One x1 input per tap, from the nearest group; no BUFx6f, whose input is larger.
+     - Sign-off slack and electrical checks on the ECO 2 layout. State: passed (setup +30.3 ps, hold +9.0 ps, no
+       slew or load violation).
+   * - E2-6
+     - The router moves a net beyond the change, a clock trunk or a neighbour of a changed net, and shifts timing
+       that was signed off.
+     - high
+     - The changed nets are routed in a scratch session in which every other net is special wiring, and only their
+       wiring is spliced back.
+     - held.py compares every net's entry with release 1.3's; the frozen check's nets_rerouted goal is the plan's 25.
+       State: passed (79,278 nets unchanged, 25 rerouted).
+   * - E2-7
+     - A base-layer shape is touched: a cell, a fill cell or a decap moved or changed, so that a base mask would need
+       a new order.
+     - high
+     - No placement step; the fill stays.
+     - The frozen check keeps placement and base_layers (with the result flag excepted for its clock pin), and the
+       mask list compares the GDS layer by layer and fails on a device layer. State: passed; only M2 to M7 and V1
+       to V6 differ from release 1.3.
+   * - E2-8
+     - A used spare flop joins a chain that then exceeds 500 flops, or the scan shift expects the old length or
+       parity.
+     - medium
+     - Chains 29 and 22 each take one flop (422 and 418), and the chain table is written from the final database.
+     - ``make eco2-scan-shift`` through all 40 chains with the new lengths and the flipped scan_out parity. State:
+       passed (16,261 flops).
+   * - E2-9
+     - A used spare is still counted as free by the spare list or the checks, so a later fix takes it again, or a
+       check leaves it out.
+     - medium
+     - Release 1.4's spare list marks the used spares, and the checks count a spare whose SE is off its tie net as
+       a register.
+     - ``make eco2-spare-check`` and ``make eco2-spare-list`` (7 used); scan shift, floorplan check and clock-tree
+       script count the two flops as registers. State: passed.
+   * - E2-10
+     - The two flops' SE pins add load to the scan_en tree, so its change window at the registers moves.
+     - low
+     - Each SE joins the scan-enable net of the flop ahead of it in its chain.
+     - ``make eco2-scan-enable-timing`` measures the window again (scan_en untimed by sign-off). State: see
+       runs/eco-2.rst.

@@ -706,9 +706,17 @@ is no sign-off check.
      - 0.010
      - 0.536
      - -0.139
+   * - SS, release 1.4
+     - 0.020
+     - 1.178
+     - -0.253
+   * - FF, release 1.4
+     - 0.010
+     - 0.536
+     - -0.139
 
 A change of ``scan_en`` must therefore keep clear of the rising edges of both clocks. At the macro's pins it must
-come at least 0.3 ns after a rising edge of either clock and, for release 1.2, at least 1.25 ns before the next one:
+come at least 0.3 ns after a rising edge of either clock and, for releases 1.2 and 1.4, at least 1.25 ns before the next one:
 the latest pin at SS plus the constraints' 30 ps of setup uncertainty, with no credit taken for the clock's insertion
 delay. Release 1.1 needed 1.2 ns. A change at the falling edge of a 10 ns test clock meets both with several nanoseconds
 to spare.
