@@ -32,6 +32,7 @@ include tools/checks.mk
 include eco/eco.mk
 include spares/spares.mk
 include eco/eco2/eco2.mk
+include formal/formal.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 

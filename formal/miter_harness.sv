@@ -1,0 +1,40 @@
+module miter_harness (
+  input  logic clk,
+  input  logic rst_n
+);
+
+  logic [2:0] cycles = 3'd0;
+  logic       started;
+  logic       trigger;
+
+  // the shortest reset that the interface allows: five rising edges
+  always_ff @(posedge clk) begin
+    if (!started) begin
+      cycles <= cycles + 3'd1;
+    end
+  end
+
+  assign started = cycles == 3'd5;
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+  // inputs left open are free in every step and the same for both designs
+  `MITER u_miter (
+    .in_clk     (clk),
+    .in_rst_n   (rst_n),
+    .in_scan_en (1'b0),
+    .in_check   (started),
+    .trigger    (trigger)
+  );
+
+  always_comb begin
+    if (started) begin
+      assert (!trigger);
+    end
+  end
+
+endmodule
