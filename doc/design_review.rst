@@ -214,7 +214,7 @@ worked through against the change before the patch was laid out.
      - ``signoff run signoff/zumaia_hge_eco1.toml --only bench,coverage,mutants`` and both release runs of release
        1.2: 26 of 30 over all modules (bar 26), 20 of 20 in control. The four survivors are those of release 1.1
        (15, 19, 27, 30), none in the new logic. State: passed at the bar, with no better test for the
-       survivors.
+       survivors. The reasoning for 15 was wrong: it shows at a port (row E2-11).
    * - EC-6
      - Timing repair resizes a start cell to a wider ASAP7 size, or its legalizer shifts a start cell to make room,
        so a start cell moves.
@@ -404,3 +404,15 @@ test or run that covers it; the states are those of the runs in runs/eco-2.rst.
      - Each SE joins the scan-enable net of the flop ahead of it in its chain.
      - ``make eco2-scan-enable-timing`` measures the window again (scan_en untimed by sign-off). State: see
        runs/eco-2.rst.
+   * - E2-11
+     - The four survivors of every draw so far (15, 19, 27, 30) stood on arguments. A sequential proof from reset
+       finds 15's wrong: the mutation inverts ``hold_wait``'s next value in every cycle, not only its reset value,
+       so the ingest's HOLD state lasts one cycle instead of two, and after a frame of more than 2,048 matches whose
+       result has already gone ``match_tready`` rises a cycle early. No bench run sends such a frame.
+     - high
+     - A bench test of the cycle in which ``match_tready`` rises after such a frame; 19 and 27 proved unobservable by
+       invariants from reset; 30 proved redundant by ``make check-f2q``.
+     - ``make formal-mutants``: 19 and 27 proved by k-induction (SymbiYosys), each harness seen to fail on its bad
+       input (``make formal-mutants-broken``); 15 undecided (the induction step fails at depth 20) and shown at the
+       ports by simulating sign-off's mutant netlist; the two-copy miter for 27 passed once and then hit its
+       30-minute limit. State: see runs/eco-2.rst, section Survivors.

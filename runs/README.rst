@@ -199,6 +199,34 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS in all three configurations with --release; record unchanged
+   * - ECO 2, layout checks of the first ECO 2 layout (--only, no bench or faults)
+     - 9104e9c
+     - ECO 2 stage, routed, GDS
+     - +0.030
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF FAIL on goals alone (the lane rate needs the bench, which was left out); 0 cells changed, 25 nets
+       rerouted, equiv passed
+   * - ECO 2, design, bench, coverage and mutants on ECO 2's copy
+     - 9d21dd5 (run before the commit, same patches)
+     - RTL and bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - SIGNOFF PARTIAL with 4 of 4 passed; mutants 26 of 30 (bar 26), 20 of 20 in control
+   * - ECO 2, whole sign-off run with --record
+     - 3839c92
+     - ECO 2 stage, routed, GDS
+     - +0.030
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --record (0 cells added, removed, resized or moved, 25 nets rerouted)
 
 Records
 -------
@@ -224,3 +252,6 @@ Records
   frozen figures, the spare check, timing, power and clocks before and after, the metal-only trial and the picture.
 - ``release-1.3.rst``: release 1.3: the three configurations' verdicts, check tables, frozen figures, run times, the
   views' checksums and the routed DEFs' checksums of all three releases.
+- ``eco-2.rst``: ECO 2 in metal on release 1.3's routed layout: the count and targets, the stage and its held nets,
+  function and mutants, timing, power and clocks before and after, the chains, the spares, the mask list, the
+  picture and the survivors' proofs.

@@ -27,6 +27,20 @@ zumaia_hge_eco1,setup_slack_ns,0.034148
 zumaia_hge_eco1,synth_cells,64697
 zumaia_hge_eco1,timed_endpoints,67006
 zumaia_hge_eco1,wire_length_um,585280
+zumaia_hge_eco2,bench_lane_rate,0.4988
+zumaia_hge_eco2,cell_area_um2,12514.9
+zumaia_hge_eco2,core_area_um2,44239.2
+zumaia_hge_eco2,die_area_um2,46084.5
+zumaia_hge_eco2,excepted_endpoints,348
+zumaia_hge_eco2,exceptions,8
+zumaia_hge_eco2,hold_slack_ns,0.008954
+zumaia_hge_eco2,max_delays_ns,1
+zumaia_hge_eco2,period_ns,1
+zumaia_hge_eco2,power_mw,59.1909
+zumaia_hge_eco2,setup_slack_ns,0.030332
+zumaia_hge_eco2,synth_cells,64454
+zumaia_hge_eco2,timed_endpoints,67014
+zumaia_hge_eco2,wire_length_um,586569
 zumaia_hge_spares,bench_lane_rate,0.4988
 zumaia_hge_spares,cell_area_um2,12514.9
 zumaia_hge_spares,core_area_um2,44239.2
