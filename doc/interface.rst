@@ -194,6 +194,15 @@ cycle is held in the skid register and becomes beat 0 of the next frame, which i
 ended. A source that must not run ahead of the result
 holds ``match_tvalid`` low after the last beat of a frame.
 
+After the edge at which a beat with ``match_tlast`` moves, whether it ends a frame or the discarded tail of an
+overrun, one more beat can move at the next ``core_clk`` edge, and none at the second, third or fourth. While
+CTRL.ENABLE is 1 and no earlier result waits on the result stream, ``match_tready`` rises again at the fourth edge
+after the tlast beat or at the edge at which ``result_tvalid`` rises with the first beat of the frame's result,
+whichever is later, and the next beat can move from the edge after that. When the tail of an overrun ends after the
+overrun frame's result has appeared on the result stream, whether it has been sent or still waits for
+``result_tready``, ``match_tready`` therefore rises at exactly the fourth edge after the tlast beat, and the first
+beat of the next frame can move at the fifth.
+
 A frame that ends while an earlier result still waits for ``result_tready`` is estimated at once, and its result
 waits in the estimator until the earlier result's ninth beat has gone. ``match_tready`` stays low from the end of
 that estimation until its result has moved to the result stream, so at most one result waits behind another.

@@ -74,7 +74,18 @@
     * - ``+test=schedule``
       - sched_beyond, sched_last
       - A schedule that grows n beyond N, and a frame that reaches the schedule's last word (DR-9). The schedule is
-@@ -234,12 +238,14 @@
+@@ -227,6 +231,10 @@
+      - A frame of more than 2,048 beats: its result, STATUS.OVERRUN set, kept by a write of 0 and cleared by a write
+        of 1. Then ``reg_rst_n`` alone after a write that clears OVERRUN and a frame that sets it again, once after an
+        even and once after an odd number of accesses: OVERRUN must still read 1, so the reset repeated no access.
++       Then the overrun frame once more with its tail held back until its result has gone: ``match_tready`` must stay
++       high through the discard, take one more beat after the tlast beat and rise again at the fourth ``core_clk``
++       edge after it (Interface, section Match stream). After the next frame, which ends at its tlast beat, it must
++       rise at the edge at which ``result_tvalid`` rises.
+    * - ``+test=regs``
+      - small_frames
+      - Reset values, every RW field with four patterns, RO registers and STATUS ignoring writes, ten RAZ/WI addresses
+@@ -234,12 +242,14 @@
         while a core read waits for the core, CTRL.ENABLE holding off a frame and, cleared in mid-frame, stopping none of
         its beats, STATUS.LOADING and RESULT_PENDING, STAT_FRAMES.
     * - ``+test=backpressure +seed=1``
@@ -90,7 +101,7 @@
     * - ``+test=random +seed=2``
       - random_b
       - Random gaps and random ``result_tready``. Every configuration register is written with random values while each
-@@ -295,6 +301,15 @@
+@@ -295,6 +305,15 @@
  Measured
  --------
  
@@ -106,7 +117,7 @@
  On the patched RTL of version 2, every run passes in Verilator in sign-off's bench check of the ECO's configuration,
  whose twelve runs simulate for 17.7 s together. The count_max run passes in the simulator in 41 s and ends after
  28,825,845 ``core_clk`` cycles. Three bad copies of the patched RTL were run through the bench: one that answers
-@@ -384,11 +399,12 @@
+@@ -384,11 +403,12 @@
  damaged copy in another folder (``make unit-benches UNIT_DIR=build/unit-bad``) is run as it stands.
  
  The result bench loads 3,000 results into ``hge_result`` with random ``result_tready`` and checks every beat bit for
@@ -211,7 +222,24 @@
      end
    endfunction
  
-@@ -1253,9 +1262,12 @@
+@@ -916,6 +925,16 @@
+       send_record(record);
+   endfunction
+ 
++  function automatic void send_beats(int record, int first, int count);
++    beat_t beat;
++    for (int index = first; index < first + count && index < record_beats[record]; index++) begin
++      beat.data = case_frames[record_offset[record] + index];
++      beat.last = index == record_tlast[record];
++      beat.record = 16'(record);
++      beat_queue.push_back(beat);
++    end
++  endfunction
++
+   function automatic bit traffic_done();
+     return beat_queue.size() == 0 && match_tvalid !== 1'b1 && result_queue.size() == 0 && sink_beat == 0 &&
+            !discarding && frame_beats == 0 && !disturber_busy;
+@@ -1253,9 +1272,12 @@
      run_case_by_frame("stop_reasons", 1'b0, 5.0e5, 1'b1);
      run_case_by_frame("last_draw", 1'b0, 5.0e5, 1'b1);
      run_case_by_frame("no_draws", 1'b0, 5.0e5, 1'b1);
@@ -224,7 +252,75 @@
    endtask
  
    task automatic check_schedule_words(input int count, input string context_text);
-@@ -1480,6 +1492,7 @@
+@@ -1340,6 +1362,67 @@
+     end
+     reg_write(STATUS, 32'h8);
+     reg_expect(STATUS, 32'h0, "after the final clear");
++    check_overrun_tail(overrun_record, 1.5e6);
++  endtask
++
++  // The tail of the overrun frame is held back until the frame's result has gone, so only the ingest's
++  // hold keeps match_tready low after the tlast beat, and it must rise again at the fourth edge after it.
++  task automatic check_overrun_tail(input int record, input real timeout_ns);
++    int held_from;
++    int normal;
++    longint tlast_edge;
++    bit tready_at [longint];
++    string seen;
++    real started;
++    held_from = MAX_BEATS + 8;
++    if (record_beats[record] <= held_from) begin
++      fail($sformatf("bench fault: case %s frame %0d has no tail beyond beat %0d", case_name, record, held_from));
++      return;
++    end
++    send_beats(record, 0, held_from);
++    started = $realtime;
++    while (beat_queue.size() != 0 || match_tvalid === 1'b1 || result_queue.size() != 0 || sink_beat != 0) begin
++      @(core_sample);
++      if ($realtime - started > timeout_ns * time_scale) begin
++        fail($sformatf("overrun tail: result of frame %0d not received after %0.0f ns", record,
++                       timeout_ns * time_scale));
++        return;
++      end
++    end
++    check(discarding && match_tready === 1'b1,
++          $sformatf("overrun tail: match_tready %b with the result gone and the tail not ended", match_tready));
++
++    // ready level at each edge from the tlast beat on
++    send_beats(record, held_from, record_beats[record] - held_from);
++    tlast_edge = -1;
++    started = $realtime;
++    while (tlast_edge < 0 || core_cycle < tlast_edge + 6) begin
++      @(core_sample);
++      tready_at[core_cycle] = match_tready === 1'b1;
++      if (tlast_edge < 0 && !discarding)
++        tlast_edge = frame_end_cycle;
++      if ($realtime - started > timeout_ns * time_scale) begin
++        fail("overrun tail: the tlast beat was not taken");
++        return;
++      end
++    end
++    seen = "";
++    for (longint edge_index = tlast_edge + 1; edge_index <= tlast_edge + 6; edge_index++)
++      seen = {seen, tready_at[edge_index] ? "1" : "0"};
++    check(seen == "100011",
++          $sformatf("overrun tail: match_tready at the six edges after the tlast beat (edge %0d) was %s, expected %s",
++                    tlast_edge, seen, "100011, since with the result gone it rises again at the fourth edge"));
++    $display("overrun tail: tlast beat at edge %0d, match_tready %s at the six edges after it", tlast_edge, seen);
++    wait_traffic(timeout_ns, "overrun tail");
++
++    // a frame that ends at its tlast beat lets beats in again with its result
++    normal = record_with_beats(4, MAX_BEATS - 1);
++    result_start_cycle = -1;
++    send_record(normal);
++    wait_traffic(timeout_ns, "frame after the overrun tail");
++    check(tready_rise_cycle == later(frame_end_cycle + 5, result_start_cycle),
++          $sformatf("frame %0d: match_tready high from edge %0d, expected %0d with its result (tlast beat at edge %0d)",
++                    normal, tready_rise_cycle, later(frame_end_cycle + 5, result_start_cycle), frame_end_cycle));
+   endtask
+ 
+   task automatic test_regs();
+@@ -1480,6 +1563,7 @@
      sink_mode = SINK_TOGGLE;
      wait_traffic(1.0e6, "random_a with the result held");
      test_held_results();
@@ -232,7 +328,7 @@
    endtask
  
    // lets exactly one result leave and holds the next at the port
-@@ -1542,6 +1555,43 @@
+@@ -1542,6 +1626,43 @@
        check(received[result], $sformatf("held_results: no count beat for frame %0d", result));
    endtask
  
@@ -276,7 +372,7 @@
    // one frame of 65,535 hypotheses, outside the runs of sign-off
    task automatic test_count_max();
      logic [31:0] word;
-@@ -1981,6 +2031,7 @@
+@@ -1981,6 +2102,7 @@
               test_name, frames_closed, results_received, acks_seen, checks, core_cycle);
      $display("test %s: count beats with stop reason 0: %0d, 1: %0d, 2: %0d", test_name, stop_reasons_seen[0],
               stop_reasons_seen[1], stop_reasons_seen[2]);
