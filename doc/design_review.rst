@@ -214,7 +214,7 @@ worked through against the change before the patch was laid out.
      - ``signoff run signoff/zumaia_hge_eco1.toml --only bench,coverage,mutants`` and both release runs of release
        1.2: 26 of 30 over all modules (bar 26), 20 of 20 in control. The four survivors are those of release 1.1
        (15, 19, 27, 30), none in the new logic. State: passed at the bar, with no better test for the
-       survivors. The reasoning for 15 was wrong: it shows at a port (row E2-11).
+       survivors. The reasoning for 15 was wrong: it shows at a port, and ECO 2's bench now catches it (row E2-11).
    * - EC-6
      - Timing repair resizes a start cell to a wider ASAP7 size, or its legalizer shifts a start cell to make room,
        so a start cell moves.
@@ -415,4 +415,7 @@ test or run that covers it; the states are those of the runs in runs/eco-2.rst.
      - ``make formal-mutants``: 19 and 27 proved by k-induction (SymbiYosys), each harness seen to fail on its bad
        input (``make formal-mutants-broken``); 15 undecided (the induction step fails at depth 20) and shown at the
        ports by simulating sign-off's mutant netlist; the two-copy miter for 27 passed once and then hit its
-       30-minute limit. State: see runs/eco-2.rst, section Survivors.
+       30-minute limit. ECO 2's overrun run checks the cycle in which ``match_tready`` rises after an overrun tail
+       whose result has gone (interface, section Match stream), and fails on sign-off's netlist with mutant 15.
+       State: passed after release 1.4's commit, on the development build of commit 76910b4: 27 of 30 caught, the
+       survivors 19 and 27 proved and 30 redundant (runs/eco-2.rst).

@@ -281,8 +281,14 @@ Survivors and open points
   cycle, so the ingest's HOLD state lasts one cycle instead of two; the induction step fails at depth 20
   (undecided), and simulating sign-off's mutant netlist shows ``match_tready`` rising three cycles after the tlast
   beat of a frame of 5,048 matches with MAX_DRAWS = 0, against four cycles in the RTL. No bench run sends such a
-  frame. It is a real survivor that needs a better test (design review E2-11). Mutant 30 is proved redundant by
-  ``make check-f2q``.
+  frame. A better test now catches it: ECO 2's overrun run sends the overrun case's frame again, holds the tail
+  back until the result has gone, and requires ``match_tready`` to read 1, 0, 0, 0, 1, 1 at the six edges after
+  the tlast beat, then checks the next frame's rise against its result (interface, section Match stream). On
+  sign-off's mutant netlist with mutant 15 it fails (``overrun tail: match_tready at the six edges after the tlast
+  beat ... was 100111, expected 100011``), and without it passes. The sign-off run ``--only
+  design,bench,coverage,mutants -j 3`` on the development build of commit 76910b4 then caught 27 of 30 (bar 26),
+  20 of 20 in the control, with bench 16 of 16 and coverage unchanged. That commit comes after release 1.4's, so the
+  release runs still count 26 of 30 (runs/release-1.4.rst). Mutant 30 is proved redundant by ``make check-f2q``.
 * The block's worst setup path is now the ECO's, +30.3 ps at SS; every timing check passed, and no further spare
   was rewired to gain on it.
 * ``eco1_cell_53``, an inverter of ECO 1, keeps its input and drives nothing; a metal-only change cannot remove it.
