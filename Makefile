@@ -171,7 +171,7 @@ signoff: gds
 	$(MAKE) spares-gds spares-views spares-list || status=1; \
 	$(call signoff_background,$(DESIGN)_spares) \
 	$(MAKE) spares-checks || status=1; \
-	$(MAKE) eco2-gds eco2-views eco2-spare-list || status=1; \
+	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	wait $$first; \
 	$(call signoff_background,$(DESIGN)_eco2) \

@@ -147,7 +147,7 @@ eco2-checks:
 eco2-signoff:
 	$(MAKE) eco2-gds
 	status=0; \
-	$(MAKE) eco2-views eco2-spare-list || status=1; \
+	$(MAKE) eco2-views eco2-spare-list eco2-synth || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco2.toml || status=1; \
 	exit $$status
