@@ -417,5 +417,5 @@ test or run that covers it; the states are those of the runs in runs/eco-2.rst.
        ports by simulating sign-off's mutant netlist; the two-copy miter for 27 passed once and then hit its
        30-minute limit. ECO 2's overrun run checks the cycle in which ``match_tready`` rises after an overrun tail
        whose result has gone (interface, section Match stream), and fails on sign-off's netlist with mutant 15.
-       State: passed after release 1.4's commit, on the development build of commit 76910b4: 27 of 30 caught, the
-       survivors 19 and 27 proved and 30 redundant (runs/eco-2.rst).
+       State: passed on the development build of commit 76910b4 and in release 1.4's release run (commit 2dd4da9):
+       27 of 30 caught, the survivors 19 and 27 proved and 30 redundant (runs/eco-2.rst).

@@ -227,6 +227,34 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS with --record (0 cells added, removed, resized or moved, 25 nets rerouted)
+   * - ECO 2, design, bench, coverage and mutants with the overrun run's new check
+     - 76910b4
+     - RTL and bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - SIGNOFF PARTIAL with 4 of 4 passed; mutants 27 of 30 (mutant 15 caught)
+   * - make signoff on a clean build (four configurations)
+     - 3839c92, then 8ddfd6f
+     - whole sign-off of releases 1.1 to 1.4, views and own checks
+     - +0.030
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS for 1.1 (31 passed), 1.2 (32) and 1.3 (32); 1.4 SIGNOFF FAIL on size, equiv, gatesim and record
+       alone (ECO 2's reference netlist not built by make signoff; fixed in 2dd4da9)
+   * - release runs of release 1.4 on the same build (four configurations)
+     - 2dd4da9 (1.1 to 1.3 on the tree of 8ddfd6f)
+     - release sign-off
+     - +0.030
+     - 0
+     - +0.009
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS in all four configurations with --release; record unchanged
 
 Records
 -------
@@ -255,3 +283,6 @@ Records
 - ``eco-2.rst``: ECO 2 in metal on release 1.3's routed layout: the count and targets, the stage and its held nets,
   function and mutants, timing, power and clocks before and after, the chains, the spares, the mask list, the
   picture and the survivors' proofs.
+- ``release-1.4.rst``: release 1.4: the steps on the clean build, the verdicts of ``make signoff`` and the four release
+  runs, the routed DEFs' checksums of all four releases, ECO 2's check table, frozen figures, figures, the mask list
+  and the views.

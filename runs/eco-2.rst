@@ -287,8 +287,8 @@ Survivors and open points
   sign-off's mutant netlist with mutant 15 it fails (``overrun tail: match_tready at the six edges after the tlast
   beat ... was 100111, expected 100011``), and without it passes. The sign-off run ``--only
   design,bench,coverage,mutants -j 3`` on the development build of commit 76910b4 then caught 27 of 30 (bar 26),
-  20 of 20 in the control, with bench 16 of 16 and coverage unchanged. That commit comes after release 1.4's, so the
-  release runs still count 26 of 30 (runs/release-1.4.rst). Mutant 30 is proved redundant by ``make check-f2q``.
+  20 of 20 in the control, with bench 16 of 16 and coverage unchanged, and ECO 2's release run on commit 2dd4da9
+  did the same (runs/release-1.4.rst). Mutant 30 is proved redundant by ``make check-f2q``.
 * The block's worst setup path is now the ECO's, +30.3 ps at SS; every timing check passed, and no further spare
   was rewired to gain on it.
 * ``eco1_cell_53``, an inverter of ECO 1, keeps its input and drives nothing; a metal-only change cannot remove it.
