@@ -11,7 +11,11 @@ eco-src: $(ECO_SRC)/applied.txt
 
 # The copy is made afresh in a folder of its own and only then moved in place,
 # with rsync keeping the dates of unchanged files.
-$(ECO_SRC)/applied.txt: $(call stamp,$(ECO_PATCHES)) $(shell find $(ECO_SOURCES) -type f 2>/dev/null)
+# The sources are held by content, so that a file the tests leave behind or a
+# newer date alone does not make the copy again.
+ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+
+$(ECO_SRC)/applied.txt: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCE_FILES))
 	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new
 	cp -r $(ECO_SOURCES) $(ECO_DIR)/src.new/
@@ -22,6 +26,7 @@ $(ECO_SRC)/applied.txt: $(call stamp,$(ECO_PATCHES)) $(shell find $(ECO_SOURCES)
 	sha256sum $(ECO_PATCHES) > $(ECO_DIR)/src.new/applied.txt
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	touch $(ECO_SRC)/applied.txt
 	rm -rf $(ECO_DIR)/src.new
 
 # reference netlist

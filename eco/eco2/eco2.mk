@@ -20,6 +20,7 @@ $(ECO2_SRC)/applied.txt: $(ECO_SRC)/applied.txt $(call stamp,$(ECO2_PATCHES))
 	sha256sum $(ECO_PATCHES) $(ECO2_PATCHES) > $(ECO2_DIR)/src.new/applied.txt
 	mkdir -p $(ECO2_SRC)
 	rsync -rc --delete $(ECO2_DIR)/src.new/ $(ECO2_SRC)/
+	touch $(ECO2_SRC)/applied.txt
 	rm -rf $(ECO2_DIR)/src.new
 
 # reference netlist: the copy's RTL through the release's synthesis script and
