@@ -45,6 +45,7 @@ parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/o
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--constraints", default="constraints")
+parser.add_argument("--pins-like", help="an abstract whose size and pins this one must equal (a drop-in)")
 arguments = parser.parse_args()
 
 results = []
@@ -709,6 +710,32 @@ if present[arguments.def_file]:
     step("def", outline)
 if present[lef_path] and "polygon" in layout:
     step("lef", abstract)
+
+# a drop-in for another part's place: the same size, and every pin with its
+# direction, use, layer and shapes
+def drop_in():
+    macro = layout["macro"]
+    other = read_lef(arguments.pins_like, arguments.design)
+    check(macro["size"] == other["size"], f"drop-in: size {other['size']} as in {arguments.pins_like}",
+          f"{macro['size']}")
+    names = set(macro["pins"]) | set(other["pins"])
+    faults = []
+    for name in sorted(names):
+        ours, theirs = macro["pins"].get(name), other["pins"].get(name)
+        if ours is None or theirs is None:
+            faults.append(f"{name} only in {arguments.pins_like if ours is None else lef_path}")
+        elif ours != theirs:
+            faults.append(f"{name}: {ours['direction']} {sorted(ours['shapes'])[:1]}, "
+                          f"not {theirs['direction']} {sorted(theirs['shapes'])[:1]}")
+    check(not faults, f"drop-in: {len(names)} pins with the direction, use, layer and shapes of {arguments.pins_like}",
+          "; ".join(faults[:3]))
+
+
+if arguments.pins_like:
+    if present[lef_path] and "macro" in layout:
+        step("drop-in", drop_in)
+    else:
+        check(False, f"drop-in: {lef_path} compared with {arguments.pins_like}", "the abstract was not read")
 
 log = os.path.join(arguments.flat, "lef.log")
 text = open(log, errors="replace").read() if os.path.isfile(log) else ""

@@ -3,6 +3,8 @@ set macros $::env(MACROS)
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
 set skew_share [expr {[info exists ::env(CLOCK_SKEW_SHARE)] ? $::env(CLOCK_SKEW_SHARE) : 0.1}]
 set report $::env(CLOCK_REPORT)
+# a part that must match another's tree also bounds core_clk's skew at the slow corner
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : ""}]
 set corners {SS TT FF}
 suppress_message STA 1212
 
@@ -148,6 +150,9 @@ foreach clock [all_clocks] {
             lappend failures [format "%s at %s: skew %.1f ps over %.0f%% of the %.0f ps period" $name $corner $skew \
                                   [expr {100 * $skew_share}] $period]
         }
+        if {$skew_limit ne "" && $name eq "core_clk" && $corner eq "SS" && $skew > $skew_limit} {
+            lappend failures [format "%s at %s: skew %.1f ps over the bound of %.1f ps" $name $corner $skew $skew_limit]
+        }
     }
 }
 
@@ -163,3 +168,6 @@ if {[llength $failures]} {
     exit 1
 }
 puts "clock trees: [llength [all_clocks]] clocks within [expr {round(100 * $skew_share)}]% of their period at every corner"
+if {$skew_limit ne ""} {
+    puts "clock trees: core_clk within $skew_limit ps of skew at SS"
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT among the standard cells of a placed or routed DEF; fails above 32%."""
+"""Share of SLVT among the standard cells of a placed or routed DEF; fails above 32%, or above a plan given."""
 import argparse
 import collections
 import re
@@ -10,6 +10,7 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
+parser.add_argument("--plan", type=float, help="planned share in percent, below the limit")
 arguments = parser.parse_args()
 
 text = open(arguments.def_file).read()
@@ -31,6 +32,8 @@ share = flavors["SL"] / cells
 for flavor in ("R", "L", "SL", "SRAM"):
     if flavors[flavor]:
         print(f"{flavor:5} {flavors[flavor]:7d} cells {100 * flavors[flavor] / cells:5.1f}%")
-verdict = "ok" if share <= MAX_SHARE else "FAIL"
-print(f"{verdict:5} SLVT {100 * share:.1f}% of {cells} cells (at most {100 * MAX_SHARE:.0f}%)")
-sys.exit(0 if share <= MAX_SHARE else 1)
+bound = min(MAX_SHARE, arguments.plan / 100) if arguments.plan is not None else MAX_SHARE
+verdict = "ok" if share <= bound else "FAIL"
+print(f"{verdict:5} SLVT {100 * share:.1f}% of {cells} cells (at most {100 * bound:g}%"
+      f"{', the plan' if bound < MAX_SHARE else ''})")
+sys.exit(0 if share <= bound else 1)
