@@ -122,7 +122,8 @@ check-views:
 	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef timeout $(VIEWQA_TIMEOUT) $(LAYOUT_TOOL) -threads $(VIEWQA_THREADS) -exit \
 	  scripts/view_lef.tcl > $(VIEWQA_DIR)/lef.log 2>&1; \
 	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def \
-	  --flat $(VIEWQA_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEWQA_DIR)/check_views.log; \
+	  --flat $(VIEWQA_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --constraints $(CONSTRAINTS_DIR) \
+	  $(if $(VIEWQA_PINS_LIKE),--pins-like $(VIEWQA_PINS_LIKE)) > $(VIEWQA_DIR)/check_views.log; \
 	status=$$?; grep -v '^ok' $(VIEWQA_DIR)/check_views.log; exit $$status
 
 # unit benches under tests/unit

@@ -17,13 +17,13 @@ synth_run = SYNTH_FILES=$(1)/files.f SYNTH_DIR=$(1) SYNTH_SDC=$(FUNC_SDC) SYNTH_
 	timeout $(SYNTH_TIMEOUT) $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 
-$(NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl design.json)
+$(NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(CROSSINGS_SDC) tools/synth.tcl design.json)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	$(call synth_run,$(SYNTH_DIR),0)
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 
-$(UNITS_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) constraints/crossings.sdc tools/synth.tcl design.json)
+$(UNITS_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(CROSSINGS_SDC) tools/synth.tcl design.json)
 	mkdir -p $(UNITS_DIR)
 	printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/files.f
 	$(call synth_run,$(UNITS_DIR),1)
@@ -31,9 +31,10 @@ $(UNITS_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) constraints/crossings.sd
 # each layout stage starts from the database of the one before
 define layout_stage
 $(LAYOUT_DIR)/$(1).def: $(call stamp,$(if $(2),$(LAYOUT_DIR)/$(2).def,$(NETLIST)) flow/$(1).tcl flow/setup.tcl \
-	  flow/settings.tcl tools/layout_hooks.tcl $(FUNC_SDC) constraints/crossings.sdc)
+	  flow/settings.tcl tools/layout_hooks.tcl $(FUNC_SDC) $(CROSSINGS_SDC) $(LAYOUT_SETTINGS))
 	mkdir -p $(LAYOUT_DIR)
 	NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_FROM=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+	LAYOUT_SDC=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	timeout $(LAYOUT_TIMEOUT) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	  || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing|No valid ports? found' $(LAYOUT_DIR)/$(1).log
@@ -79,7 +80,7 @@ views: $(VIEWS)
 $(ROUTED_DB):
 	@echo "views: no routed database $@, run make final first"; exit 1
 
-views_run = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+views_run = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_CONSTRAINTS=$(CONSTRAINTS_DIR) \
 	timeout $(VIEWS_TIMEOUT) $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }; \
 	! grep -E 'STA-[0-9]+.*not found|STA-[0-9]+.*matches nothing' $(VIEWS_DIR)/$(1).log
@@ -113,13 +114,13 @@ $(VIEWS_DIR)/timing_model.sdc: $(call stamp,$(FUNC_SDC))
 	! cmp -s $(FUNC_SDC) $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/timing_model.sdc \
-	  $(call stamp,$(ROUTED_DB) flow/views.tcl constraints/crossings.sdc)
+	  $(call stamp,$(ROUTED_DB) flow/views.tcl $(CROSSINGS_SDC))
 	mkdir -p $(VIEWS_DIR)
 	$(call views_run,$*)
 	$(call views_title,/\*, \*/,$(VIEWS_DIR)/$(DESIGN)_$*.lib)
 
-$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/constraints/%.sdc.sha $(VIEWS_DIR)/$(DESIGN)_SS.spef \
-	  $(call stamp,$(ROUTED_DB) flow/views.tcl constraints/crossings.sdc)
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/$(CONSTRAINTS_DIR)/%.sdc.sha $(VIEWS_DIR)/$(DESIGN)_SS.spef \
+	  $(call stamp,$(ROUTED_DB) flow/views.tcl $(CROSSINGS_SDC))
 	$(call views_run,$*)
 	$(call views_title,#,,$@)
 
