@@ -12,7 +12,11 @@ export DESIGN PLATFORM_DIR MACROS THREADS
 RTL_FILES ?= $(shell python3 scripts/design_files.py)
 RTL_INCLUDES ?= $(shell python3 scripts/design_files.py inc)
 PARAMETERS ?=
-FUNC_SDC := constraints/func.sdc
+# A speed grade has constraints and layout settings of its own.
+CONSTRAINTS_DIR ?= constraints
+FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
+CROSSINGS_SDC := $(CONSTRAINTS_DIR)/crossings.sdc
+LAYOUT_SETTINGS ?=
 
 SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -33,6 +37,7 @@ include eco/eco.mk
 include spares/spares.mk
 include eco/eco2/eco2.mk
 include formal/formal.mk
+include grade/grade.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
@@ -102,7 +107,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/klayout.lyt
 # project checks of the final layout
 clock-trees: $(LAYOUT_DIR)/final.def scripts/clock_tree.tcl
 	mkdir -p $(LAYOUT_DIR)/clocks
-	CLOCK_DEF=$< CLOCK_REPORT=$(LAYOUT_DIR)/clocks/clock_trees.tsv \
+	CLOCK_DEF=$< CLOCK_REPORT=$(LAYOUT_DIR)/clocks/clock_trees.tsv CLOCK_SDC=$(FUNC_SDC) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	timeout 1800 openroad -no_init -threads $(THREADS) -exit scripts/clock_tree.tcl > $(LAYOUT_DIR)/clocks/clock_trees.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/clocks/clock_trees.log; exit 1; }
 	tail -8 $(LAYOUT_DIR)/clocks/clock_trees.log
@@ -144,43 +149,84 @@ slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Release 1.1 is rebuilt and judged first, then ECO 1 on its routed database
-# (release 1.2), the spare cells on the ECO's routed database (release 1.3) and
-# ECO 2 in metal on the spare layout (release 1.4). Each configuration's
-# sign-off run starts in the background once its layout and views are built,
-# with a pinned number of jobs. A run peaks near 10 GB, so no more than three
-# go side by side: release 1.4's waits for release 1.1's to end. The logs are in
-# $(SIGNOFF_LOGS) and each verdict is printed at the end. Every file that a run
-# reads is built before it starts: the spare lists, which the rebuilt checks
-# compare, too.
+# make signoff signs off the two parts that ship in full: release 1.4 (ECO 2
+# in metal on the spare layout, the 1.0 GHz part) and release 1.5 (the 1.2 GHz
+# grade). Releases 1.1 to 1.3 are rebuilt on the way, since 1.4 starts from
+# their databases, and their routed DEFs are held to the recorded checksums.
+# make signoff-all signs off all five configurations. Each sign-off starts in
+# the background as soon as its layout, views and the files that it reads are
+# built, with a pinned number of jobs. A run peaks near 10 GB, so no more than
+# SIGNOFF_SLOTS go side by side. RELEASE=1 applies the release bars to every
+# run. The logs are in $(SIGNOFF_LOGS) and each verdict is printed at the end.
 SIGNOFF_JOBS ?= 5
+SIGNOFF_SLOTS ?= 3
+RELEASE ?= 0
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-signoff_background = (signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(1).status) &
+ROUTED_DEFS := runs/routed-defs.sha256
 
+# waits for a free slot, then starts the run and notes its process
+signoff_background = while test $$(for pid in $$(cat $(SIGNOFF_LOGS)/pids 2>/dev/null); do \
+	  kill -0 $$pid 2>/dev/null && echo $$pid; done | wc -l) -ge $(SIGNOFF_SLOTS); do sleep 20; done; \
+	(signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).status) & echo $$! >> $(SIGNOFF_LOGS)/pids; \
+	echo "signoff: $(1) started $$(date -u +%H:%M:%S)" | tee -a $(SIGNOFF_LOGS)/times.txt;
+
+signoff_verdicts = for name in $(1); do \
+	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$$name: |"; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || status=1; \
+	done;
+
+# the routed DEF of a release against the recorded checksum
+routed_def_check = grep -F ' $(1)' $(ROUTED_DEFS) | sha256sum -c - || status=1;
+
+.PHONY: signoff-all routed-defs
 signoff: gds
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) grade-views grade-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_1g2) \
+	$(call routed_def_check,$(LAYOUT_DIR)/final.def) \
+	$(MAKE) eco-gds || status=1; \
+	$(call routed_def_check,$(ECO_LAYOUT_DIR)/final.def) \
+	$(MAKE) spares-gds spares-list || status=1; \
+	$(call routed_def_check,$(SPARE_LAYOUT_DIR)/final.def) \
+	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
+	$(call routed_def_check,$(ECO2_LAYOUT_DIR)/final.def) \
+	$(call signoff_background,$(DESIGN)_eco2) \
+	$(MAKE) grade-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	wait; \
+	$(call signoff_verdicts,$(DESIGN)_eco2 $(DESIGN)_1g2) \
+	exit $$status
+
+signoff-all: gds
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
 	$(MAKE) views || status=1; \
-	$(call signoff_background,$(DESIGN)) first=$$!; \
-	$(MAKE) release-checks || status=1; \
+	$(call signoff_background,$(DESIGN)) \
+	$(MAKE) grade-views grade-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_1g2) \
 	$(MAKE) eco-gds eco-views || status=1; \
 	$(call signoff_background,$(DESIGN)_eco1) \
-	$(MAKE) eco-checks || status=1; \
 	$(MAKE) spares-gds spares-views spares-list || status=1; \
+	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
+	$(MAKE) release-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(call signoff_background,$(DESIGN)_spares) \
 	$(MAKE) spares-checks || status=1; \
-	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
-	wait $$first; \
 	$(call signoff_background,$(DESIGN)_eco2) \
 	wait; \
-	for name in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares $(DESIGN)_eco2; do \
-	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | sed "s|^|$$name: |"; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || status=1; \
-	done; \
+	$(call signoff_verdicts,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_1g2) \
 	exit $$status
+
+# the routed DEFs of every release against the recorded checksums
+routed-defs:
+	sha256sum -c $(ROUTED_DEFS)
 
 # the project's own checks of release 1.1's layout
 .PHONY: release-checks
@@ -199,19 +245,24 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
 
 # continuous integration
+# The flow, its equivalence proof and its early sign-off run on the design under
+# work, the 1.2 GHz grade. Release 1.1's flow and ECO 2's bench and mutants are
+# left to make signoff.
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) check-f2q
 	$(MAKE) unit-benches
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco2-src
+	$(MAKE) grade-src
 	python3 -m pytest -q $(ECO_SRC)/tests/model
 	python3 -m pytest -q $(ECO2_SRC)/tests/model
 	$(MAKE) eco2-unit-benches
-	signoff run signoff/$(DESIGN)_eco2.toml --only design,bench,coverage,mutants
-	$(MAKE) repair
-	$(MAKE) equivalence EQUIVALENCE_STAGE=repair
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/repair.def
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/repair.def --settings flow/settings.tcl
-	python3 scripts/slvt_share.py $(LAYOUT_DIR)/repair.def
+	$(MAKE) grade-unit-benches
+	$(MAKE) grade-stop-bench
+	signoff run signoff/$(DESIGN)_1g2.toml --only design,bench,coverage,mutants
+	$(MAKE) grade-place
+	$(MAKE) grade-equivalence
+	signoff run signoff/$(DESIGN)_1g2.toml --early $(GRADE_LAYOUT_DIR)/repair.def
+	python3 scripts/check_floorplan.py --def $(GRADE_LAYOUT_DIR)/repair.def --settings flow/settings.tcl
+	python3 scripts/slvt_share.py $(GRADE_LAYOUT_DIR)/repair.def --plan 20

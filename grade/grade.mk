@@ -1,0 +1,146 @@
+# Release 1.5, the 1.2 GHz speed grade of version 3, laid out afresh from RTL
+# on release 1.4's outline and pins. The grade's patch applies on ECO 2's
+# patched copy (the frozen design, ECO 1, ECO 2, then the grade). Its copy's
+# design.json names the grade's RTL and keeps version 3's bench and model,
+# which stay in ECO 2's copy.
+GRADE_DIR ?= $(BUILD)/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCH := grade/rtl.patch
+GRADE_CONSTRAINTS := constraints/1g2
+GRADE_SETTINGS := flow/settings_1g2.tcl
+GRADE_LISTED := build/grade/src
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/applied.txt
+
+$(GRADE_SRC)/applied.txt: $(ECO2_SRC)/applied.txt $(call stamp,$(GRADE_PATCH) grade/design_list.py)
+	rm -rf $(GRADE_DIR)/src.new
+	mkdir -p $(GRADE_DIR)/src.new
+	cd $(ECO2_SRC) && cp -r $(ECO_SOURCES) $(abspath $(GRADE_DIR))/src.new/
+	python3 grade/design_list.py $(GRADE_DIR)/src.new/design.json $(ECO2_LISTED)/rtl/ $(GRADE_LISTED)/rtl/
+	! test -s $(GRADE_PATCH) || patch -p1 -s --no-backup-if-mismatch -d $(GRADE_DIR)/src.new < $(GRADE_PATCH)
+	! find $(GRADE_DIR)/src.new -name '*.rej' -o -name '*.orig' | grep .
+	sha256sum $(ECO_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCH) > $(GRADE_DIR)/src.new/applied.txt
+	mkdir -p $(GRADE_SRC)
+	rsync -rc --delete $(GRADE_DIR)/src.new/ $(GRADE_SRC)/
+	touch $(GRADE_SRC)/applied.txt
+	rm -rf $(GRADE_DIR)/src.new
+
+grade_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+GRADE_RTL = $(call grade_design_files,$(GRADE_SRC)/design.json)
+GRADE_RTL_FILES = $(patsubst $(GRADE_LISTED)/%,%,$(GRADE_RTL))
+
+# the grade's synthesis and layout: the release's flow with the grade's
+# constraints and settings, in folders of its own
+grade_make = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
+	SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/layout VIEWS_DIR=$(GRADE_DIR)/views \
+	VIEWQA_DIR=$(GRADE_DIR)/viewqa CHECKS_DIR=$(GRADE_DIR)/checks PATHS_DIR=$(GRADE_DIR)/paths \
+	PATHS_RUN=$(BUILD)/signoff/$(DESIGN)_1g2
+
+.PHONY: grade-synth grade-place grade-layout grade-gds grade-views grade-equivalence
+grade-synth: grade-src
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" synth
+
+grade-place: grade-synth
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" repair
+
+grade-layout: grade-synth
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" final
+
+grade-gds: grade-layout
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" gds
+
+# the placed netlist proved equal to the grade's RTL
+grade-equivalence: grade-place
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence EQUIVALENCE_STAGE=repair equivalence
+
+grade-views: grade-gds
+	$(grade_make) RTL_FILES="$(GRADE_RTL)" LAYOUT_STAGES=0 views
+
+# baseline: version 3 unchanged, synthesized and placed with the grade's
+# constraints, read before any RTL cut
+GRADE_BASE_DIR := $(GRADE_DIR)/baseline
+.PHONY: grade-baseline
+grade-baseline: eco2-src
+	$(MAKE) --no-print-directory CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
+	  SYNTH_DIR=$(GRADE_BASE_DIR)/synth LAYOUT_DIR=$(GRADE_BASE_DIR)/layout RTL_FILES="$(ECO2_RTL)" repair
+include grade/bench.mk
+
+# the project's own checks of the grade's layout
+GRADE_LAYOUT_DIR := $(GRADE_DIR)/layout
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_SKEW_LIMIT := 31
+grade_checks_make = $(grade_make) LAYOUT_STAGES=0 RTL_FILES="$(GRADE_RTL)"
+
+.PHONY: grade-check-views grade-check-floorplan grade-clock-trees grade-slvt-share grade-scan-shift
+.PHONY: grade-scan-enable-timing grade-xcheck grade-xcheck-broken grade-unit-benches grade-checks grade-signoff
+
+# the grade's abstract must be a drop-in for release 1.4's
+grade-check-views:
+	$(grade_checks_make) VIEWQA_PINS_LIKE=views/zumaia_hge.lef check-views
+
+grade-check-floorplan: $(GRADE_LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# skew at the registers no worse than release 1.4's 30.9 ps at SS
+grade-clock-trees: $(GRADE_LAYOUT_DIR)/final.def
+	$(grade_checks_make) CLOCK_SKEW_LIMIT=$(GRADE_SKEW_LIMIT) clock-trees
+
+grade-slvt-share: $(GRADE_LAYOUT_DIR)/final.def
+	python3 scripts/slvt_share.py $< --plan 20
+
+grade-scan-shift:
+	$(grade_checks_make) scan-shift
+
+grade-scan-enable-timing: $(GRADE_LAYOUT_DIR)/final.def
+	$(grade_checks_make) scan-enable-timing
+
+# the four-state check on the grade's RTL, from its copy's root
+grade-xcheck: grade-src
+	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f $(CURDIR)/tools/checks.mk xcheck \
+	  RTL_FILES="$(GRADE_RTL_FILES)" MACROS="$(MACROS)" XCHECK_DIR=$(abspath $(GRADE_DIR)/xcheck)
+
+# A copy of the grade's result stage whose valid flags leave reset unknown, so
+# this target must fail.
+GRADE_XCHECK_BROKEN := $(abspath $(GRADE_DIR)/xcheck-broken)
+grade-xcheck-broken: grade-src
+	mkdir -p $(GRADE_XCHECK_BROKEN)
+	sed '/^      sent_valid = 1.b0;$$/d; /^      held_valid = 1.b0;$$/d' $(GRADE_SRC)/rtl/ctrl/hge_result.sv \
+	  > $(GRADE_XCHECK_BROKEN)/hge_result.sv
+	! cmp -s $(GRADE_SRC)/rtl/ctrl/hge_result.sv $(GRADE_XCHECK_BROKEN)/hge_result.sv
+	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f $(CURDIR)/tools/checks.mk xcheck MACROS="$(MACROS)" \
+	  RTL_FILES="$(patsubst rtl/ctrl/hge_result.sv,$(GRADE_XCHECK_BROKEN)/hge_result.sv,$(GRADE_RTL_FILES))" \
+	  XCHECK_DIR=$(GRADE_XCHECK_BROKEN)/run
+
+# version 3's unit benches of the units the grade changes, on the grade's copy
+grade-unit-benches: UNIT_DIR = $(abspath $(GRADE_DIR)/unit)
+grade-unit-benches: grade-src
+	@mkdir -p $(UNIT_DIR); \
+	rm -f $(UNIT_DIR)/summary.txt; \
+	status=0; \
+	cd $(GRADE_SRC) || exit 1; \
+	$(call unit_bench,core,-f tests/unit/ctrl/core.f,tb_core,+case=workload,BENCH PASS,lane_rate over) \
+	$(call unit_bench,port,-f tests/unit/port/port.f,port_tb,,BENCH PASS,^accesses|^latency) \
+	$(call unit_bench,result,-f tests/unit/result/result.f,tb_result,,TEST PASS,^result:) \
+	cat $(UNIT_DIR)/summary.txt; \
+	exit $$status
+
+grade-checks:
+	status=0; \
+	$(MAKE) grade-check-views || status=1; \
+	$(MAKE) grade-check-floorplan || status=1; \
+	$(MAKE) grade-clock-trees || status=1; \
+	$(MAKE) grade-scan-enable-timing || status=1; \
+	$(MAKE) grade-slvt-share || status=1; \
+	$(MAKE) grade-scan-shift || status=1; \
+	$(MAKE) grade-xcheck || status=1; \
+	$(MAKE) grade-unit-benches || status=1; \
+	$(MAKE) grade-stop-bench || status=1; \
+	exit $$status
+
+grade-signoff:
+	$(MAKE) grade-views
+	status=0; \
+	$(MAKE) grade-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1g2.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
