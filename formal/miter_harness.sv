@@ -27,14 +27,15 @@ module miter_harness (
     .in_clk     (clk),
     .in_rst_n   (rst_n),
     .in_scan_en (1'b0),
-    .in_check   (started),
+    .in_check   (1'b1),
     .trigger    (trigger)
   );
 
+  // The miter is checked in reset too, since both copies start from the same
+  // zero state. Checked only after reset, the induction step could begin inside
+  // the reset window with the copies apart and would need more than five steps.
   always_comb begin
-    if (started) begin
-      assert (!trigger);
-    end
+    assert (!trigger);
   end
 
 endmodule
