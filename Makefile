@@ -17,6 +17,7 @@ CONSTRAINTS_DIR ?= constraints
 FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
 CROSSINGS_SDC := $(CONSTRAINTS_DIR)/crossings.sdc
 LAYOUT_SETTINGS ?=
+VIEWS_SCRIPT ?= flow/views.tcl
 
 SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -265,4 +266,4 @@ ci:
 	$(MAKE) grade-equivalence
 	signoff run signoff/$(DESIGN)_1g2.toml --early $(GRADE_LAYOUT_DIR)/repair.def
 	python3 scripts/check_floorplan.py --def $(GRADE_LAYOUT_DIR)/repair.def --settings flow/settings.tcl
-	python3 scripts/slvt_share.py $(GRADE_LAYOUT_DIR)/repair.def --plan 20
+	python3 scripts/slvt_share.py $(GRADE_LAYOUT_DIR)/repair.def --plan $(GRADE_SLVT_PLAN)

@@ -47,40 +47,12 @@ if {$::env(LAYOUT_FROM) eq ""} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
 }
 
-# a speed grade passes its own functional constraints
-set constraints [expr {[info exists ::env(LAYOUT_SDC)] && $::env(LAYOUT_SDC) ne "" ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
-read_sdc $constraints
+read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-if {[info exists opt_config]} {
-    set_opt_config {*}$opt_config
-}
 set block [ord::get_db_block]
 
-# A grade that plans its SLVT share names it, and a stage over the plan is not saved.
-proc require_slvt_plan {} {
-    if {![info exists ::slvt_plan]} {
-        return
-    }
-    set cells 0
-    set slvt 0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        incr cells
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            incr slvt
-        }
-    }
-    set share [expr {100.0 * $slvt / max($cells, 1)}]
-    puts [format "SLVT: %d of %d cells, %.1f%% (plan at most %s%%)" $slvt $cells $share $::slvt_plan]
-    if {$share > $::slvt_plan} {
-        error [format "SLVT share %.1f%% is over the plan of %s%%" $share $::slvt_plan]
-    }
-}
-
 proc save_stage {stage} {
-    require_slvt_plan
     write_db $::layout/$stage.odb
     write_def $::layout/$stage.def
     write_verilog $::layout/$stage.v
@@ -120,7 +92,7 @@ proc require_supplies {} {
 # tree the constraints are read again once the wires are estimated or extracted.
 proc read_constraints_behind_tree {} {
     set ::clock_tree_built 1
-    read_sdc $::constraints
+    read_sdc constraints/func.sdc
 }
 
 proc report_timing_summary {} {

@@ -47,7 +47,7 @@ if {$step eq "netlist"} {
 # which is found on the routed wires at the slow corner.
 if {$step in {func shift}} {
     read_spef $views/${design}_SS.spef
-    read_sdc $::env(VIEWS_CONSTRAINTS)/$step.sdc
+    read_sdc constraints/$step.sdc
     write_sdc $views/${design}_$step.sdc
     exit
 }

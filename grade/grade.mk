@@ -33,6 +33,7 @@ GRADE_RTL_FILES = $(patsubst $(GRADE_LISTED)/%,%,$(GRADE_RTL))
 # the grade's synthesis and layout: the release's flow with the grade's
 # constraints and settings, in folders of its own
 grade_make = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
+	VIEWS_SCRIPT=flow/views_1g2.tcl \
 	SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/layout VIEWS_DIR=$(GRADE_DIR)/views \
 	VIEWQA_DIR=$(GRADE_DIR)/viewqa CHECKS_DIR=$(GRADE_DIR)/checks PATHS_DIR=$(GRADE_DIR)/paths \
 	PATHS_RUN=$(BUILD)/signoff/$(DESIGN)_1g2
@@ -44,8 +45,18 @@ grade-synth: grade-src
 grade-place: grade-synth
 	$(grade_make) RTL_FILES="$(GRADE_RTL)" repair
 
+# SLVT comes only from the repairs behind the tree, and every stage is held to
+# the plan of a fifth of the cells, below the limit of 32%, because SLVT's
+# leakage and input load grow with it.
+GRADE_SLVT_PLAN := 20
+
 grade-layout: grade-synth
 	$(grade_make) RTL_FILES="$(GRADE_RTL)" final
+	for stage in repair cts groute route eco final; do \
+	  python3 scripts/slvt_share.py $(GRADE_DIR)/layout/$$stage.def --plan $(GRADE_SLVT_PLAN) \
+	    > $(GRADE_DIR)/layout/slvt_$$stage.txt || { cat $(GRADE_DIR)/layout/slvt_$$stage.txt; exit 1; }; \
+	  echo "$$stage: $$(tail -1 $(GRADE_DIR)/layout/slvt_$$stage.txt)"; \
+	done
 
 grade-gds: grade-layout
 	$(grade_make) RTL_FILES="$(GRADE_RTL)" gds
@@ -87,7 +98,7 @@ grade-clock-trees: $(GRADE_LAYOUT_DIR)/final.def
 	$(grade_checks_make) CLOCK_SKEW_LIMIT=$(GRADE_SKEW_LIMIT) clock-trees
 
 grade-slvt-share: $(GRADE_LAYOUT_DIR)/final.def
-	python3 scripts/slvt_share.py $< --plan 20
+	python3 scripts/slvt_share.py $< --plan $(GRADE_SLVT_PLAN)
 
 grade-scan-shift:
 	$(grade_checks_make) scan-shift
@@ -144,3 +155,41 @@ grade-signoff:
 	$(MAKE) grade-checks || status=1; \
 	signoff run signoff/$(DESIGN)_1g2.toml -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# the grade's routed layout
+doc/grade_routed.png: $(GRADE_LAYOUT_DIR)/final.def flow/picture.tcl
+	mkdir -p $(GRADE_DIR)/picture
+	PICTURE_DEF=$< PICTURE=$(GRADE_DIR)/picture/routed.png PICTURE_HIDDEN='M1 M8 M9 V7 V8' QT_QPA_PLATFORM=offscreen \
+	timeout 600 openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(GRADE_DIR)/picture/routed.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/picture/routed.log; exit 1; }
+	cp $(GRADE_DIR)/picture/routed.png $@
+
+# version 3's register port bench with core_clk at 833 ps, at several reg_clk
+# phases, for the acknowledge latency of the integration notes
+GRADE_PORT_PHASES := 0.1 0.3 0.5 0.7 0.8
+.PHONY: grade-port-latency
+grade-port-latency: UNIT_DIR = $(abspath $(GRADE_DIR)/port833)
+grade-port-latency: grade-src
+	@mkdir -p $(UNIT_DIR); \
+	sed 's/^  always #0.5 core_clk = ~core_clk;/  always #0.4165 core_clk = ~core_clk;/' $(GRADE_SRC)/tests/unit/port/port_tb.sv \
+	  > $(UNIT_DIR)/port_tb.sv; \
+	if cmp -s $(GRADE_SRC)/tests/unit/port/port_tb.sv $(UNIT_DIR)/port_tb.sv; then echo "$@: the clock edit changed nothing"; exit 2; fi; \
+	sed 's|^tests/unit/port/port_tb.sv$$|$(UNIT_DIR)/port_tb.sv|' $(GRADE_SRC)/tests/unit/port/port.f > $(UNIT_DIR)/port.f; \
+	rm -f $(UNIT_DIR)/summary.txt; \
+	status=0; \
+	cd $(GRADE_SRC) || exit 1; \
+	$(foreach phase,$(GRADE_PORT_PHASES),$(call unit_bench,phase_$(phase),-f $(UNIT_DIR)/port.f,port_tb,+reg_phase=$(phase),BENCH PASS,^latency)) \
+	exit $$status
+
+# leakage of the grade's routed layout by threshold voltage, at TT (sign-off's
+# power corner) and SS
+.PHONY: grade-leakage
+grade-leakage: $(GRADE_LAYOUT_DIR)/final.def scripts/leakage_by_vt.tcl scripts/leakage_by_vt.py
+	mkdir -p $(GRADE_DIR)/leakage
+	for corner in TT SS; do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_DEF=$< LEAKAGE_SDC=$(GRADE_CONSTRAINTS)/func.sdc \
+	  LEAKAGE_REPORT=$(GRADE_DIR)/leakage/$$corner.rpt timeout 900 openroad -no_init -threads 2 -exit \
+	    scripts/leakage_by_vt.tcl > $(GRADE_DIR)/leakage/$$corner.log 2>&1 || { tail -20 $(GRADE_DIR)/leakage/$$corner.log; exit 1; }; \
+	  echo "leakage at $$corner"; \
+	  python3 scripts/leakage_by_vt.py $(GRADE_DIR)/leakage/$$corner.rpt $< || exit 1; \
+	done
