@@ -28,6 +28,15 @@ model = ["build/eco2/src/tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["build/eco2/src/tb/models/fakeram7_256x32.sv"]
 
+# The workload's activity is taken at the grade's period. design.json's period is
+# version 3's bench setting, and the bench takes +core_clk_ns over it. The bench
+# stops on a core_clk edge within 120 ps of a reg_clk edge, so both clocks run on
+# whole picoseconds at five core cycles to one reg_clk cycle: core_clk at 832 ps
+# (0.1% faster than the period, so power is not understated) and reg_clk at
+# 4.16 ns, below its 250 MHz limit, with its edges midway between core_clk's.
+[power]
+workload = "test=workload +core_clk_ns=0.832 +reg_clk_ns=4.16 +reg_phase_ns=0.832"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
