@@ -193,3 +193,15 @@ grade-leakage: $(GRADE_LAYOUT_DIR)/final.def scripts/leakage_by_vt.tcl scripts/l
 	  echo "leakage at $$corner"; \
 	  python3 scripts/leakage_by_vt.py $(GRADE_DIR)/leakage/$$corner.rpt $< || exit 1; \
 	done
+
+# the reset pins' paths inside the grade against their bound, at SS and FF, on the views
+.PHONY: grade-reset-bound
+grade-reset-bound: scripts/reset_bound.tcl
+	mkdir -p $(GRADE_DIR)/reset
+	for corner in SS FF; do \
+	  RESET_CORNER=$$corner RESET_NETLIST=$(GRADE_VIEWS_DIR)/$(DESIGN).v RESET_SPEF=$(GRADE_VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	  RESET_SDC=$(GRADE_CONSTRAINTS)/func.sdc timeout 900 sta -no_init -no_splash -exit scripts/reset_bound.tcl \
+	    > $(GRADE_DIR)/reset/$$corner.rpt 2>&1 || { tail -20 $(GRADE_DIR)/reset/$$corner.rpt; exit 1; }; \
+	  echo "reset pins at $$corner"; \
+	  grep -E '^Startpoint|^Endpoint|data arrival time|slack' $(GRADE_DIR)/reset/$$corner.rpt || exit 1; \
+	done
