@@ -205,3 +205,16 @@ grade-reset-bound: scripts/reset_bound.tcl
 	  echo "reset pins at $$corner"; \
 	  grep -E '^Startpoint|^Endpoint|data arrival time|slack' $(GRADE_DIR)/reset/$$corner.rpt || exit 1; \
 	done
+
+# the sequential proofs of the surviving mutants, on the grade's RTL, from a
+# folder whose rtl/ and tb/ are the grade's copy
+GRADE_FORMAL_ROOT := $(GRADE_DIR)/formal
+.PHONY: grade-formal-mutants
+grade-formal-mutants: grade-src
+	rm -rf $(GRADE_FORMAL_ROOT)
+	mkdir -p $(GRADE_FORMAL_ROOT)
+	ln -s $(abspath $(GRADE_SRC))/rtl $(GRADE_FORMAL_ROOT)/rtl
+	ln -s $(abspath $(GRADE_SRC))/tb $(GRADE_FORMAL_ROOT)/tb
+	ln -s $(CURDIR)/formal $(GRADE_FORMAL_ROOT)/formal
+	$(MAKE) --no-print-directory -C $(GRADE_FORMAL_ROOT) -f $(CURDIR)/formal/formal.mk formal-mutants \
+	  BUILD=build RTL_FILES="$(GRADE_RTL_FILES)"
