@@ -412,10 +412,86 @@ test or run that covers it; the states are those of the runs in runs/eco-2.rst.
      - high
      - A bench test of the cycle in which ``match_tready`` rises after such a frame; 19 and 27 proved unobservable by
        invariants from reset; 30 proved redundant by ``make check-f2q``.
-     - ``make formal-mutants``: 19 and 27 proved by k-induction (SymbiYosys), each harness seen to fail on its bad
-       input (``make formal-mutants-broken``); 15 undecided (the induction step fails at depth 20) and shown at the
-       ports by simulating sign-off's mutant netlist; the two-copy miter for 27 passed once and then hit its
-       30-minute limit. ECO 2's overrun run checks the cycle in which ``match_tready`` rises after an overrun tail
+     - ``make formal-mutants``: 19 proved by k-induction (SymbiYosys), and 27 by a two-copy miter of the control and
+       the solver that compares every shared register and output in every cycle, reset included (k-induction from
+       reset on z3, about 20 s in each of three runs), with the invariant that a control busy flag covers the
+       solver's busy proved in the same run. Both start from registers at zero, and a register without a reset is
+       taken at zero in both copies. Each harness is seen to fail on its bad input (``make formal-mutants-broken``).
+       ``make formal-mutant15`` keeps 15's ingest harness, undecided (the induction step fails at depth 20), and
+       prints its recorded outcome: 15 is shown at the ports by simulating sign-off's mutant netlist. ECO 2's overrun run checks the cycle in which ``match_tready`` rises after an overrun tail
        whose result has gone (interface, section Match stream), and fails on sign-off's netlist with mutant 15.
        State: passed on the development build of commit 76910b4 and in release 1.4's release run (commit 2dd4da9):
        27 of 30 caught, the survivors 19 and 27 proved and 30 redundant (runs/eco-2.rst).
+
+Findings on the 1.2 GHz grade
+-----------------------------
+
+Release 1.5 implements version 3 afresh from RTL with ``core_clk`` at 833 ps on release 1.4's outline and pins
+(specification, section Stage budget of the 1.2 GHz grade). The findings G-1 to G-5 were raised against its plan, and
+G-6 and G-7 came up in the work. The states are those of the runs in the grade's run record (runs/grade-1.rst) unless
+the row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - G-1
+     - The plan's 680 ps of logic a stage at 833 ps leaves out the RVT scan flop's 106 ps clock-to-output and 37 ps
+       setup that the 765 ps at 1.0 GHz counts. The same derivation gives about 606 ps, so a stage cut to 680 ps
+       misses at SS by up to 74 ps.
+     - high
+     - 606 ps is the stage budget for RTL cuts and for placed timing, and the 15% triage uses slack measured at
+       833 ps on a fresh synthesis and placement of version 3.
+     - The baseline table of the run record (version 3 at 833 ps, placed): 55 endpoints in 9 groups fail before
+       repair, the worst by 32 ps (3.8% of the period), so no group calls for a cut. Placed timing of the grade: +24.8 ps
+       at SS. State: sign-off slack passed (see the run record for the figures).
+   * - G-2
+     - ``result_tready`` has about 177 ps at SS to the capturing flops, and hold at FF needs at least 41 ps on the
+       same path. It enables 39 output and beat flops and the frame count, whose 12 stages are that fan-out's buffers.
+     - high
+     - ``result_tready`` selects the last multiplexer before each D input, the output flops drive only the ports,
+       and the frame count takes the flag through a flop, off the tree. The path is measured at placement.
+     - At placement 170 ps from the pin to the flop at SS (slack +41 ps) and 67 ps at FF. State: sign-off setup
+       and hold passed on the grade's layout.
+   * - G-3
+     - Cutting long groups in RTL can reach the cycle counts that the interface fixes (the core out of reset at the
+       second edge, the stop decision to ``result_tvalid`` in four cycles, ENABLE to the first beat in six, the
+       ``match_tready`` pattern after ``tlast``). The locked bench sees a slip of the stop count only when a
+       statistics read meets that edge.
+     - medium
+     - No pipeline stage is added. A unit bench of the control and the result unit checks the count at every stop.
+     - ``make grade-stop-bench`` on version 3's copy and the grade's: 108 stops of six kinds, each count exact or
+       bounded as the interface gives it; it fails on a copy whose drain ends a cycle late (27 errors) and on one whose
+       result comes a cycle late (85). State: passed.
+   * - G-4
+     - The locked shift constraints source the locked crossing file, whose bounds are 1,000 ps, so a shift mode reused
+       from release 1.4 fails the limit of 0.833 ns on the longest ``set_max_delay``.
+     - medium
+     - The grade has its own func, shift and crossing constraints with the bounds at 833 ps.
+     - Sign-off's sdc and constrained checks on the grade, and CI's early run. State: passed.
+   * - G-5
+     - The SRAMs' power is energy per clock edge, so it grows with the clock: the grade draws about 71 mW, and the
+       drop assumption of 1.5 and 0.5 mW per SRAM is a 1.0 GHz figure.
+     - medium
+     - The grade's limits take 1.8 and 0.6 mW, and the integration notes restate the drop and the parent's share.
+     - Sign-off's power and ir checks on the grade. State: see the run record.
+   * - G-6
+     - With ``result_tready`` on the enable of STAT_FRAMES's clock gate, the gate's setup (up to 90 ps for the
+       gate that repair picks) and its early clock leave the path short by 11 ps on one layout. A flop ahead of the
+       gate makes the count move a cycle late, which a read in that cycle would see.
+     - medium
+     - The read adds the flop while the count has not yet moved, so STAT_FRAMES returns version 3's value in every
+       cycle.
+     - The grade's stop bench reads STAT_FRAMES in every cycle around each ninth beat (offsets -2 to +3, 108 reads
+       each) and fails on a copy without the correction (108 wrong reads at +1). State: passed.
+   * - G-7
+     - Version 3's result unit bench checks ``frame_sent`` in the cycle of the ninth beat's acceptance, so a grade
+       that registers the flag inside the result unit changes that unit's port.
+     - low
+     - The flop stands in the register block, and the result unit's ports behave as version 3's.
+     - ``make grade-unit-benches``: version 3's core, port and result benches on the grade's copy. State: passed.

@@ -1252,3 +1252,97 @@ count to 65,535, the SLVT share (0.1% of the cells), the floorplan check and the
 1.1's layout, the same checks of that release and the proof that the conversion's zero branch is redundant. LVS traced
 the metal and vias of the GDS to the cells' pins, because the kit has no LVS deck, and took the SRAMs as their LEF
 pins. Every path through an SRAM rests on the kit's typical-only SRAM views with a 10% derate and is an estimate.
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.5 is the block's 1.2 GHz part: version 3 implemented from RTL with ``core_clk`` at 833 ps, on release
+1.4's outline, with the same pin positions, layers and supply straps, so that it drops into the same place in the
+parent's floorplan. Release 1.4 stays the 1.0 GHz part. The interface document, section Speed grade 1.2 GHz, gives
+what changes at the ports.
+
+Timing models. The grade's views are committed under views/release-1.5/ and built into build/grade/views/ by ``make
+grade-views``, in the same steps as release 1.4's. Its abstract has the size and every pin of release 1.4's
+(``make grade-check-views`` compares them pin by pin), and its Liberty models and SDC files are its own. The port
+budgets are those of release 1.4 in nanoseconds, and the scan ports take a quarter of the 833 ps period (208 ps).
+
+Power. On the bench's workload run at 832 ps (83,421 ns of activity, ``reg_clk`` at 4.16 ns) the grade draws
+73.4 mW at TT in mode func, against 59.2 mW for release 1.4 at 1.0 GHz. The SRAMs take 45.3 mW, since their power is
+energy per clock edge. The estimate leaves out glitch power, like release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Release 1.5 (mW)
+     - Release 1.4 (mW)
+   * - SRAMs
+     - 45.3
+     - 37.9
+   * - flops
+     - 10.8
+     - 8.7
+   * - combinational logic
+     - 10.8
+     - 8.0
+   * - clock network
+     - 6.6
+     - 4.5
+   * - total, leakage included
+     - 73.4
+     - 59.2
+
+Leakage by threshold voltage (``make grade-leakage``, the kit's Liberty per instance):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Cells
+     - Count
+     - Leakage at TT (mW)
+     - Leakage at SS (mW)
+   * - RVT
+     - 52,084
+     - 0.008
+     - 0.103
+   * - LVT
+     - 19,482
+     - 0.018
+     - 0.176
+   * - SLVT
+     - 7,800
+     - 0.095
+     - 0.572
+   * - SRAMs
+     - 9
+     - 1.160
+     - 1.160
+
+Threshold voltages. Synthesis maps RVT and LVT, and SLVT comes only from the repairs behind the clock tree, at 9.8% of
+the cells against a plan of 20% and the limit of 32%. SLVT holds 79% of the standard cells' leakage at TT.
+
+Drop. The grade's limits take 1.8 mW for each match bank and 0.6 mW for the schedule SRAM, release 1.4's figures
+scaled to 1.2 GHz. With the feed of section `Power`_ the static drop is 1.40% (9.78 mV) on the worse rail, against
+the limit of 3%, which leaves the parent 1.60% (11.2 mV) between the supply and the macro's M9 straps.
+
+Reset bound. Each reset input is bounded inside the macro by 833 ps, one ``core_clk`` cycle, from its pin to its
+synchronizers. The grade's worst reset path uses 131 ps of it at SS (``core_rst_n``; 81 ps for ``reg_rst_n``, and
+66 and 42 ps at FF), so the parent bounds its reset paths to the pins by 702 ps in place of release 1.4's 890 ps
+(``make grade-reset-bound`` on the grade's views), with the same disabled checks as in section `Resets`_::
+
+    set_max_delay 702 -ignore_clock_latency -to [get_pins {u_hge/core_rst_n u_hge/reg_rst_n}]
+
+Register port. The answer of the core reaches the ``reg_clk`` side sooner at 833 ps, so at some phases of
+``reg_clk`` the acknowledge comes one ``reg_clk`` edge earlier. Version 3's register port bench run with
+``core_clk`` at 833 ps (``make grade-port-latency``, five phases) measured the core's answer to ``reg_ack`` at 2 to 3
+``reg_clk`` cycles at a phase of 0.5 ns, and 3 at the other phases, as at 1.0 GHz.
+
+Scan. The grade has 40 chains of its own, stitched on its own placement: chains 0 to 38 hold 414 or 415 ``core_clk``
+flops (16,180 in all) and chain 39 holds 124 ``reg_clk`` flops, 16,304 in all. The chain table that the final stage
+writes gives each register's chain, position and inversion, and the parity rule of section `Scan`_ holds. Measured
+on the grade's routed parasitics as for release 1.4 (``make grade-scan-enable-timing``), a ``scan_en`` change reaches
+the scan enable pins between 0.012 and 1.215 ns at SS and between 0.005 and 0.544 ns at FF, and one launched at a
+``core_clk`` edge would miss hold by 0.332 ns at SS. At the macro's pins a change must therefore come at least 0.35 ns
+after a rising edge of either clock and at least 1.25 ns before the next one, which a change at the falling edge of a
+10 ns test clock meets.

@@ -609,3 +609,23 @@ cycles, the first beat after a core reset, with the ENABLE write raised at once,
 release, and the first core register access is acknowledged 24 to 28 ns after it. The spread is the phase of
 ``reg_clk``, which is asynchronous to ``core_clk``. With ``core_clk`` slower than ``reg_clk`` or stopped across the
 release, the access waits for the core, and both ``reg_ack`` and ``match_tready`` follow the core's own release.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.5 is the block's 1.2 GHz part. It has the ports, pin positions, outline and function of release 1.4
+(version 3, ID_STATUS 0x5A484731), and it drops into the same place in the parent's floorplan. ``core_clk`` runs at
+833 ps. ``reg_clk`` and the test clocks are unchanged. The port budgets stay in nanoseconds (350 ps on the match
+stream, 550 ps on the result stream, 1.6 ns each way on the register port), and the scan ports have a quarter of the
+period (208 ps of ``core_clk``).
+
+Every cycle count of this document holds in ``core_clk`` cycles, the stop decision to the first result beat, the
+ENABLE write to the first match beat, the edge at which the core leaves reset and the ``match_tready`` pattern after a
+``tlast`` beat included. STAT_FRAMES returns the value of version 3 in every cycle. The counts in nanoseconds of
+section `First cycles after a reset`_ are those of the 1.0 GHz part. The reset lengths are unchanged, and at 833 ps the
+20 ns span 24 ``core_clk`` edges.
+
+The register port's handshake is unchanged, but the core's answer reaches the ``reg_clk`` side earlier, so at some
+phases of ``reg_clk`` ``reg_ack`` rises one ``reg_clk`` edge earlier than at 1.0 GHz. The host waits for ``reg_ack``
+as before. The grade has timing models of its own (LEF, Liberty at SS and FF, and the SDC of each mode in
+views/release-1.5), whose arcs differ from release 1.4's.

@@ -896,6 +896,14 @@ b(k) + 1 cycles, and a check with best_count\ :sup:`4` kept forms only the last.
 of section `Pipelined schedule`_. The result unit converts each Q2.13 code to FP32 as it loads the beat, and
 ``result_tready`` enables the output flops in the same cycle.
 
+In the 1.2 GHz grade ``result_tready`` has about 177 ps at SS from the pin to the capturing flops. The result unit
+forms each flop's next value twice, once for a beat that is taken and once for one that is held, and
+``result_tready`` selects between them in the last multiplexer ahead of the flop. ``result_tdata``,
+``result_tlast`` and the flop behind the ``result_tvalid`` gate drive only their ports, and internal copies of the
+valid and last flags serve the handshake. The STAT_FRAMES count takes the ninth beat's acceptance through a flop
+before its clock gate, and its read adds that flop while the count has not yet moved, so a read returns the value of
+version 3 in every cycle.
+
 Register port
 -------------
 
@@ -954,9 +962,12 @@ Clocks and modes
      - 10 ns
      - register port only
 
+The 1.2 GHz grade (release 1.5) runs ``core_clk`` at 833 ps in mode func with the same uncertainty. ``reg_clk`` and
+mode shift are unchanged.
+
 The two clocks are asynchronous and never timed together. Each crossing passes a two-flop synchronizer or is a bus
 held stable until a synchronized toggle has been seen (section `Register port`_). It is bounded by a maximum delay of
-one ``core_clk`` period, and its hold check is cut.
+one ``core_clk`` period, and its hold check is cut. In the grade the bound, and that on the reset inputs, is 833 ps.
 
 Mode func holds ``scan_en`` at 0, and mode shift holds it at 1. The port budgets count from
 the mean clock arrival at the registers, and the port flops must stay within 5% of the period of that mean.
@@ -1611,6 +1622,50 @@ critical paths and is limited to 32% of the cells.
 At placement (commit b33a7da) the worst setup slack is +0.058 ns and the total negative slack 0, at SS with the scan
 flops swapped in, the clock gates, the 5% derates and 30 ps of uncertainty, and with ideal clocks. Hold is not yet
 repaired at placement.
+
+Stage budget of the 1.2 GHz grade
+---------------------------------
+
+Release 1.5 implements version 3 afresh with ``core_clk`` at 833 ps, at the same corner, derates and uncertainty. The
+same derivation leaves about 606 ps of logic a stage.
+
+.. list-table:: One core_clk stage of the grade at SS, 0.63 V, 100 C
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - period
+     - 833
+   * - clock uncertainty, setup
+     - -30
+   * - RVT scan flop, clock to output
+     - -106
+   * - RVT scan flop, setup
+     - -37
+   * - 5% late derate on the data path, early derate on the capture branch
+     - about -54
+   * - logic between flops
+     - about 606
+
+The budget is the bar for cutting a path in RTL and for placed timing. A register group whose endpoints need more than
+about 15% of the period (125 ps) beyond it at 833 ps is cut in RTL, outside the cycle counts below, and the rest is
+left to sizing and threshold voltage. Synthesized for 833 ps and placed, version 3 has no such group. Its worst group
+misses by 32 ps before repair (solver operand register, 23 stages), and the lane's product stage, 853 ps of cells in 27
+stages in the netlist synthesized for 1.0 GHz, takes 654 ps of LVT logic in 19 stages. The grade's RTL therefore keeps
+every pipeline stage of version 3 and changes only the result stream (section `Control and result`_).
+
+These cycle counts are fixed by the interface and stay those of version 3. Their paths are closed by placement,
+duplication, sizing and threshold voltage, never by a new register stage.
+
+* The core leaves reset at the second ``core_clk`` edge after its synchronizer releases.
+* ``result_tvalid`` rises four cycles after the stop decision.
+* The first beat is taken six cycles after the write that sets CTRL.ENABLE.
+* ``match_tready`` follows the pattern of version 3 after a ``tlast`` beat.
+
+Both five-cycle latencies (product register to accumulators, bank read to solver input) hold, each 48-bit accumulate
+stays a one-cycle loop, and the reset lengths of section `Minimum reset length`_ stand (20 ns is 24 ``core_clk``
+cycles at 833 ps). SLVT is planned at no more than 20% of the cells, against the limit of 32%.
 
 Lane rate
 ---------
