@@ -13,6 +13,20 @@ zumaia_hge,setup_slack_ns,0.034151
 zumaia_hge,synth_cells,64865
 zumaia_hge,timed_endpoints,66930
 zumaia_hge,wire_length_um,582904
+zumaia_hge_1g2,bench_lane_rate,0.4988
+zumaia_hge_1g2,cell_area_um2,12901.1
+zumaia_hge_1g2,core_area_um2,44239.2
+zumaia_hge_1g2,die_area_um2,46084.5
+zumaia_hge_1g2,excepted_endpoints,348
+zumaia_hge_1g2,exceptions,8
+zumaia_hge_1g2,hold_slack_ns,0.006396
+zumaia_hge_1g2,max_delays_ns,0.833
+zumaia_hge_1g2,period_ns,0.833
+zumaia_hge_1g2,power_mw,73.3902
+zumaia_hge_1g2,setup_slack_ns,0.027387
+zumaia_hge_1g2,synth_cells,69696
+zumaia_hge_1g2,timed_endpoints,67026
+zumaia_hge_1g2,wire_length_um,588140
 zumaia_hge_eco1,bench_lane_rate,0.4988
 zumaia_hge_eco1,cell_area_um2,12373.3
 zumaia_hge_eco1,core_area_um2,44239.2
