@@ -255,6 +255,44 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS in all four configurations with --release; record unchanged
+   * - grade baseline: version 3 unchanged at 833 ps, synthesized and laid out with the release's flow
+     - 411ab51 with the grade's constraints and flow, uncommitted (committed in 7420fa7)
+     - routed (flow), then sign-off's timing and electrical checks (--only)
+     - -0.032 after global placement, +0.024 repaired, +0.031 (sign-off)
+     - -0.923 after global placement, 0 repaired
+     - +0.006 (sign-off)
+     - 0
+     - not run
+     - 69,277 cells synthesized; electrical failed on four unbuffered ports and nine slews
+   * - grade, whole sign-off run before the skew bound
+     - tree of c06aa74 (started before its commit)
+     - routed, GDS, views
+     - +0.024
+     - 0
+     - +0.006
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF FAIL on lock (flow/setup.tcl and flow/views.tcl edited), power (workload at 1 ns) and record (no
+       rows); faults 24 of 24, mutants 27 of 30 and 20 of 20
+   * - grade, timing and layout checks with the 25 ps skew bound (--only)
+     - tree of d02ec4d (started before its commit)
+     - routed, GDS
+     - +0.027
+     - 0
+     - +0.006
+     - 0
+     - DRC and LVS passed
+     - 20 checks passed; power, ir and goals failed on the old workload setting, passed in a run of their own
+       (73.4 mW, 1.40%)
+   * - grade, whole sign-off run with --record
+     - 1e567f5
+     - routed, GDS, views
+     - +0.027
+     - 0
+     - +0.006
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --record, 31 passed
 
 Records
 -------
@@ -286,3 +324,6 @@ Records
 - ``release-1.4.rst``: release 1.4: the steps on the clean build, the verdicts of ``make signoff`` and the four release
   runs, the routed DEFs' checksums of all four releases, ECO 2's check table, frozen figures, figures, the mask list
   and the views.
+- ``grade-1.rst``: release 1.5, the 1.2 GHz grade of version 3: the baseline table at 833 ps beside release 1.2's
+  paths, the changes and why, placed timing against the budget, closure, the sign-off figures beside release 1.4's,
+  and the open points.
