@@ -1338,8 +1338,8 @@ Register port. The answer of the core reaches the ``reg_clk`` side sooner at 833
 ``core_clk`` at 833 ps (``make grade-port-latency``, five phases) measured the core's answer to ``reg_ack`` at 2 to 3
 ``reg_clk`` cycles at a phase of 0.5 ns, and 3 at the other phases, as at 1.0 GHz.
 
-Scan. The grade has 40 chains of its own, stitched on its own placement: chains 0 to 38 hold 414 or 415 ``core_clk``
-flops (16,180 in all) and chain 39 holds 124 ``reg_clk`` flops, 16,304 in all. The chain table that the final stage
+Scan. The grade has 40 chains of its own, stitched on its own placement: chains 0 to 38 hold 413 or 414 ``core_clk``
+flops (16,141 in all) and chain 39 holds 123 ``reg_clk`` flops, 16,264 in all. The chain table that the final stage
 writes gives each register's chain, position and inversion, and the parity rule of section `Scan`_ holds. Measured
 on the grade's routed parasitics as for release 1.4 (``make grade-scan-enable-timing``), a ``scan_en`` change reaches
 the scan enable pins between 0.012 and 1.215 ns at SS and between 0.005 and 0.544 ns at FF, and one launched at a

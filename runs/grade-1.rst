@@ -163,8 +163,13 @@ buffer, three inverting and buffering stages and the multiplexer.
 Closure
 -------
 
-SLVT came only from the repairs behind the tree: 0.1% of the cells after placement, 9.8% in the final layout, inside
-the plan of 20%. No macro moved, since no path report named one. Skew at the registers is 29.2 ps at SS
+SLVT came only from the repairs behind the tree: 0.1% of the cells after placement, 9.9% after the clock tree and
+9.8% in the final layout, inside the plan of 20%. Of the 7,800 SLVT cells, 2,872 are inverters, 980 repair buffers
+and 283 other buffers, and 823 are scan flops: 247 of the solver (the FMA's product and the operand and load
+registers), 613 of the three lanes' product and accumulator registers and 39 of the result stage, the groups at the
+top of the baseline table and the lanes just behind them. 147 are clock gates. The repair swaps threshold voltage on
+late paths only, and the hold slack at FF stayed between +5 and +7 ps in every stage behind the tree, so no hold
+padding was undone by a swap. No macro moved, since no path report named one. Skew at the registers is 29.2 ps at SS
 (``make grade-clock-trees``), inside release 1.4's 30.9 ps.
 
 Sign-off
@@ -249,7 +254,7 @@ earlier draw. The grade leaves the units that hold them unchanged but for the co
 
 The project's checks on the grade's layout (``make grade-checks``) passed: the view QA with the drop-in comparison (the
 size and 266 pins of release 1.4's abstract), the floorplan check, the clock-tree script with the 31 ps bound, the
-``scan_en`` window, the SLVT share against the plan, the scan shift simulation through 40 chains of 16,304 flops, the
+``scan_en`` window, the SLVT share against the plan, the scan shift simulation through 40 chains of 16,264 flops, the
 four-state check on the grade's RTL, version 3's core, port and result benches on the grade's copy, and the stop
 bench on both copies (108 stops, 497,314 STAT_FRAMES reads). The placed netlist is equivalent to the grade's RTL
 (``make grade-equivalence``, in CI).
