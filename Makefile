@@ -154,6 +154,8 @@ slvt-share: $(LAYOUT_DIR)/final.def
 # in metal on the spare layout, the 1.0 GHz part) and release 1.5 (the 1.2 GHz
 # grade). Releases 1.1 to 1.3 are rebuilt on the way, since 1.4 starts from
 # their databases, and their routed DEFs are held to the recorded checksums.
+# The grade's run waits for release 1.4's routed DEF, the start of its frozen
+# check.
 # make signoff-all signs off all five configurations. Each sign-off starts in
 # the background as soon as its layout, views and the files that it reads are
 # built, with a pinned number of jobs. A run peaks near 10 GB, so no more than
@@ -186,8 +188,6 @@ signoff: gds
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) grade-views grade-synth || status=1; \
-	$(call signoff_background,$(DESIGN)_1g2) \
 	$(call routed_def_check,$(LAYOUT_DIR)/final.def) \
 	$(MAKE) eco-gds || status=1; \
 	$(call routed_def_check,$(ECO_LAYOUT_DIR)/final.def) \
@@ -196,6 +196,8 @@ signoff: gds
 	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
 	$(call routed_def_check,$(ECO2_LAYOUT_DIR)/final.def) \
 	$(call signoff_background,$(DESIGN)_eco2) \
+	$(MAKE) grade-views grade-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_1g2) \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	wait; \
@@ -208,12 +210,12 @@ signoff-all: gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(call signoff_background,$(DESIGN)) \
-	$(MAKE) grade-views grade-synth || status=1; \
-	$(call signoff_background,$(DESIGN)_1g2) \
 	$(MAKE) eco-gds eco-views || status=1; \
 	$(call signoff_background,$(DESIGN)_eco1) \
 	$(MAKE) spares-gds spares-views spares-list || status=1; \
 	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
+	$(MAKE) grade-views grade-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_1g2) \
 	$(MAKE) release-checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(call signoff_background,$(DESIGN)_spares) \
