@@ -293,6 +293,25 @@ record below the table where it decided something.
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS with --record, 31 passed
+   * - make signoff RELEASE=1 on a clean build (releases 1.4 and 1.5)
+     - bfd9935
+     - rebuild of releases 1.1 to 1.5, project checks, release sign-off of 1.4 and 1.5
+     - +0.030 (1.4), +0.027 (1.5)
+     - 0
+     - +0.009 (1.4), +0.006 (1.5)
+     - 0
+     - DRC and LVS passed
+     - 1.4 SIGNOFF PASS (32 passed); 1.5 SIGNOFF FAIL on frozen alone (its start DEF not yet built; fixed in
+       b0e7a67); routed DEFs of 1.1 to 1.4 as recorded
+   * - release run of release 1.5 on the same build
+     - b0e7a67
+     - release sign-off of the grade
+     - +0.027
+     - 0
+     - +0.006396CELL
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --release, 32 passed; not applicable: antenna, levels
 
 Records
 -------
@@ -327,3 +346,5 @@ Records
 - ``grade-1.rst``: release 1.5, the 1.2 GHz grade of version 3: the baseline table at 833 ps beside release 1.2's
   paths, the changes and why, placed timing against the budget, closure, the sign-off figures beside release 1.4's,
   and the open points.
+- ``release-1.5.rst``: release 1.5: the steps on the clean build, the verdicts, the routed DEFs' checksums of all five
+  releases, the grade's check table, figures, the views and what changed since 1.4.
