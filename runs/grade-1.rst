@@ -172,6 +172,12 @@ late paths only, and the hold slack at FF stayed between +5 and +7 ps in every s
 padding was undone by a swap. No macro moved, since no path report named one. Skew at the registers is 29.2 ps at SS
 (``make grade-clock-trees``), inside release 1.4's 30.9 ps.
 
+The routed layout (``make doc/grade_routed.png``, drawn from the routed DEF 076a9a77, M1, M8 and M9 hidden) fills the
+L like release 1.4's, with the SRAMs in their release places:
+
+.. image:: ../doc/grade_routed.png
+   :width: 560
+
 Sign-off
 --------
 
