@@ -39,6 +39,7 @@ include spares/spares.mk
 include eco/eco2/eco2.mk
 include formal/formal.mk
 include grade/grade.mk
+include v4/v4.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
