@@ -2,8 +2,8 @@
 # crossing under a reset and the schedule SRAM's enables, in one RTL patch
 # that applies to both parts. Each part is laid out afresh from RTL on the
 # outline, pins and pin order of the parts it replaces:
-#   v4   the 1.0 GHz part (release 1.6): version 3's copy with the patch
-#   v4g  the 1.2 GHz part (release 1.7): the grade's copy with the patch
+#   v4   the 1.0 GHz part (release 1.4.1): version 3's copy with the patch
+#   v4g  the 1.2 GHz part (release 1.5.1): the grade's copy with the patch
 # Both copies run version 4's bench, model and cases, which stay in v4's copy.
 V4_RTL_PATCH := v4/rtl.patch
 V4_PATCHES := $(V4_RTL_PATCH) v4/bench.patch
@@ -175,5 +175,31 @@ $(eval $(call v4_part,v4,$(V4_DIR),constraints,,flow/views.tcl,V4_RTL,31,,$(V4_S
 # CKINVDC cells in repair
 $(eval $(call v4_part,v4g,$(V4G_DIR),$(GRADE_CONSTRAINTS),flow/settings_v4g.tcl,flow/views_1g2.tcl,V4G_RTL,$(GRADE_SKEW_LIMIT),$(GRADE_SLVT_PLAN),$(V4G_SRC)))
 
+# the grade's stop bench on both parts' copies, with version 4's cases
+V4_STOP_DIR ?= $(V4_DIR)/stopbench
+
+.PHONY: v4-stop-bench v4-tests
+v4-stop-bench: UNIT_DIR = $(abspath $(V4_STOP_DIR))
+v4-stop-bench: v4-src v4g-src
+	@mkdir -p $(UNIT_DIR)/v4 $(UNIT_DIR)/v4g; \
+	rm -f $(UNIT_DIR)/summary.txt; \
+	status=0; \
+	$(call grade_stop_files,$(V4_SRC),$(UNIT_DIR)/v4/files.f) || exit 1; \
+	$(call grade_stop_files,$(V4G_SRC),$(UNIT_DIR)/v4g/files.f) || exit 1; \
+	cd $(abspath $(V4_SRC)) || exit 1; \
+	$(call unit_bench,v4,-f $(UNIT_DIR)/v4/files.f,stop_tb,$(GRADE_STOP_ARGS),STOP PASS,$(GRADE_STOP_FIGURES)) \
+	$(call unit_bench,v4g,-f $(UNIT_DIR)/v4g/files.f,stop_tb,$(GRADE_STOP_ARGS),STOP PASS,$(GRADE_STOP_FIGURES)) \
+	cat $(UNIT_DIR)/summary.txt; \
+	exit $$status
+
 include v4/bench.mk
--include v4/crossing.mk
+include v4/crossing.mk
+
+# version 4's own benches, each on both parts' RTL
+v4-tests:
+	status=0; \
+	$(MAKE) v4-slot-bench || status=1; \
+	$(MAKE) v4-crossing || status=1; \
+	$(MAKE) v4-sched-enable || status=1; \
+	$(MAKE) v4-stop-bench || status=1; \
+	exit $$status
