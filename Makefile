@@ -28,7 +28,7 @@ STAGES := floorplan pins power scan place stitch repair cts groute route eco fin
 
 .PHONY: all synth counts layout $(STAGES) gds picture check-floorplan clock-trees slvt-share signoff clean
 
-all: gds
+all: v4-gds v4g-gds
 
 .DELETE_ON_ERROR:
 
@@ -151,17 +151,16 @@ slvt-share: $(LAYOUT_DIR)/final.def
 	python3 scripts/slvt_share.py $<
 
 # Every check runs, and the target fails at the end if any of them failed.
-# make signoff signs off the two parts that ship in full: release 1.4 (ECO 2
-# in metal on the spare layout, the 1.0 GHz part) and release 1.5 (the 1.2 GHz
-# grade). Releases 1.1 to 1.3 are rebuilt on the way, since 1.4 starts from
-# their databases, and their routed DEFs are held to the recorded checksums.
-# The grade's run waits for release 1.4's routed DEF, the start of its frozen
-# check.
-# make signoff-all signs off all five configurations. Each sign-off starts in
-# the background as soon as its layout, views and the files that it reads are
-# built, with a pinned number of jobs. A run peaks near 10 GB, so no more than
-# SIGNOFF_SLOTS go side by side. RELEASE=1 applies the release bars to every
-# run. The logs are in $(SIGNOFF_LOGS) and each verdict is printed at the end.
+# make signoff signs off the two parts that ship, both version 4 laid out from
+# RTL: release 1.4.1 (v4, 1.0 GHz) and release 1.5.1 (v4g, 1.2 GHz). The 1.2 GHz
+# part's run starts once the 1.0 GHz part's routed DEF, the start of its frozen
+# check, is built. Each sign-off starts in the background as soon as its layout,
+# views and the files that it reads are built, with a pinned number of jobs. A
+# run peaks near 10 GB, so no more than SIGNOFF_SLOTS go side by side. RELEASE=1
+# applies the release bars to every run. The logs are in $(SIGNOFF_LOGS) and
+# each verdict is printed at the end. Releases 1.1 to 1.5 are built and signed
+# off by make signoff and make signoff-all at commit 96fcfe7; their targets
+# stay in the makefiles, and neither this target nor CI runs them.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_SLOTS ?= 3
 RELEASE ?= 0
@@ -181,54 +180,24 @@ signoff_verdicts = for name in $(1); do \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || status=1; \
 	done;
 
-# the routed DEF of a release against the recorded checksum
-routed_def_check = grep -F ' $(1)' $(ROUTED_DEFS) | sha256sum -c - || status=1;
-
-.PHONY: signoff-all routed-defs
-signoff: gds
+.PHONY: routed-defs
+signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(call routed_def_check,$(LAYOUT_DIR)/final.def) \
-	$(MAKE) eco-gds || status=1; \
-	$(call routed_def_check,$(ECO_LAYOUT_DIR)/final.def) \
-	$(MAKE) spares-gds spares-list || status=1; \
-	$(call routed_def_check,$(SPARE_LAYOUT_DIR)/final.def) \
-	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
-	$(call routed_def_check,$(ECO2_LAYOUT_DIR)/final.def) \
-	$(call signoff_background,$(DESIGN)_eco2) \
-	$(MAKE) grade-views grade-synth || status=1; \
-	$(call signoff_background,$(DESIGN)_1g2) \
-	$(MAKE) grade-checks || status=1; \
-	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) v4-views v4-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_v4) \
+	$(MAKE) v4g-views v4g-synth || status=1; \
+	$(call signoff_background,$(DESIGN)_v4g) \
+	$(MAKE) v4-checks || status=1; \
+	$(MAKE) v4g-checks || status=1; \
+	$(MAKE) v4-tests || status=1; \
 	wait; \
-	$(call signoff_verdicts,$(DESIGN)_eco2 $(DESIGN)_1g2) \
+	$(call signoff_verdicts,$(DESIGN)_v4 $(DESIGN)_v4g) \
 	exit $$status
 
-signoff-all: gds
-	rm -rf $(SIGNOFF_LOGS)
-	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	$(MAKE) views || status=1; \
-	$(call signoff_background,$(DESIGN)) \
-	$(MAKE) eco-gds eco-views || status=1; \
-	$(call signoff_background,$(DESIGN)_eco1) \
-	$(MAKE) spares-gds spares-views spares-list || status=1; \
-	$(MAKE) eco2-gds eco2-views eco2-spare-list eco2-synth || status=1; \
-	$(MAKE) grade-views grade-synth || status=1; \
-	$(call signoff_background,$(DESIGN)_1g2) \
-	$(MAKE) release-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(call signoff_background,$(DESIGN)_spares) \
-	$(MAKE) spares-checks || status=1; \
-	$(MAKE) grade-checks || status=1; \
-	$(MAKE) eco2-checks || status=1; \
-	$(call signoff_background,$(DESIGN)_eco2) \
-	wait; \
-	$(call signoff_verdicts,$(DESIGN) $(DESIGN)_eco1 $(DESIGN)_spares $(DESIGN)_eco2 $(DESIGN)_1g2) \
-	exit $$status
-
-# the routed DEFs of every release against the recorded checksums
+# the routed DEFs of releases 1.1 to 1.4 against the recorded checksums, on a
+# build of commit 96fcfe7
 routed-defs:
 	sha256sum -c $(ROUTED_DEFS)
 
@@ -249,24 +218,26 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
 
 # continuous integration
-# The flow, its equivalence proof and its early sign-off run on the design under
-# work, the 1.2 GHz grade. Release 1.1's flow and ECO 2's bench and mutants are
-# left to make signoff.
+# The function checks, the new benches, and each part's flow through placement
+# with its equivalence proof and early sign-off. Layout, views and the whole
+# sign-off are left to make signoff.
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) check-f2q
-	$(MAKE) unit-benches
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) grade-src
-	python3 -m pytest -q $(ECO_SRC)/tests/model
-	python3 -m pytest -q $(ECO2_SRC)/tests/model
-	$(MAKE) eco2-unit-benches
-	$(MAKE) grade-unit-benches
-	$(MAKE) grade-stop-bench
-	signoff run signoff/$(DESIGN)_1g2.toml --only design,bench,coverage,mutants
-	$(MAKE) grade-place
-	$(MAKE) grade-equivalence
-	signoff run signoff/$(DESIGN)_1g2.toml --early $(GRADE_LAYOUT_DIR)/repair.def
-	python3 scripts/check_floorplan.py --def $(GRADE_LAYOUT_DIR)/repair.def --settings flow/settings.tcl
-	python3 scripts/slvt_share.py $(GRADE_LAYOUT_DIR)/repair.def --plan $(GRADE_SLVT_PLAN)
+	$(MAKE) v4-src v4g-src
+	python3 -m pytest -q $(V4_SRC)/tests/model
+	signoff run signoff/$(DESIGN)_v4.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN)_v4g.toml --only design,bench,coverage,mutants
+	$(MAKE) v4-unit-benches
+	$(MAKE) v4g-unit-benches
+	$(MAKE) v4-tests
+	$(MAKE) v4-place
+	$(MAKE) v4-equivalence
+	signoff run signoff/$(DESIGN)_v4.toml --early $(V4_DIR)/layout/repair.def
+	python3 scripts/check_floorplan.py --def $(V4_DIR)/layout/repair.def --settings flow/settings.tcl
+	$(MAKE) v4g-place
+	$(MAKE) v4g-equivalence
+	signoff run signoff/$(DESIGN)_v4g.toml --early $(V4G_DIR)/layout/repair.def
+	python3 scripts/check_floorplan.py --def $(V4G_DIR)/layout/repair.def --settings flow/settings.tcl
+	python3 scripts/slvt_share.py $(V4G_DIR)/layout/repair.def --plan $(GRADE_SLVT_PLAN)
