@@ -567,7 +567,8 @@ after its release, so software can poll it to learn that the core is out of rese
      - In its own domain
      - In the other domain
    * - ``core_rst_n`` alone
-     - All core state returns to its reset value, except the schedule SRAM, which no reset initializes. The frame
+     - All core state returns to its reset value, except the schedule SRAM, which no reset initializes and which keeps
+       its words through either reset. A schedule write pending at the assertion may or may not take effect. The frame
        being loaded, the estimation and any result not yet sent are lost, and no result beat is presented again.
      - The ``reg_clk`` side of the crossing is cleared. ID_STATUS is still answered, with CORE_READY 0. An access to
        any other address that is pending at the assertion is not acknowledged, and is performed anew if ``reg_req``

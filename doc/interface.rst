@@ -187,12 +187,14 @@ beats in the frame (1 to 2,048). Estimation starts when the frame ends.
 * between frames while CTRL.ENABLE is 0,
 * from the moment ``core_rst_n`` is asserted until the core is out of reset.
 
+At every other time, outside the pattern after a tlast beat, it is high, so a frame loads at one beat a cycle.
+
 CTRL.ENABLE is sampled between frames. Clearing it during a frame stops no beat of that frame.
 
 ``match_tready`` is a flop output, so it falls one cycle after the beat that ends a frame. A beat accepted in that
 cycle is held in the skid register and becomes beat 0 of the next frame, which is loaded once the estimation has
-ended. A source that must not run ahead of the result
-holds ``match_tvalid`` low after the last beat of a frame.
+ended. While ENABLE is 0 it waits there, and its frame is loaded once ENABLE is 1. A source that must not run ahead of
+the result holds ``match_tvalid`` low after the last beat of a frame.
 
 After the edge at which a beat with ``match_tlast`` moves, whether it ends a frame or the discarded tail of an
 overrun, one more beat can move at the next ``core_clk`` edge, and none at the second, third or fourth. While
@@ -203,9 +205,16 @@ overrun frame's result has appeared on the result stream, whether it has been se
 ``result_tready``, ``match_tready`` therefore rises at exactly the fourth edge after the tlast beat, and the first
 beat of the next frame can move at the fifth.
 
-A frame that ends while an earlier result still waits for ``result_tready`` is estimated at once, and its result
-waits in the estimator until the earlier result's ninth beat has gone. ``match_tready`` stays low from the end of
-that estimation until its result has moved to the result stream, so at most one result waits behind another.
+A skid beat that carries ``match_tlast`` itself is a frame of one beat, and the pattern above does not hold after it.
+That frame is taken in when the estimation before it ends, with ``match_tready`` high for that one cycle, as for the
+first beat of any frame, and low from the next edge. A beat can then move as early as the fourth edge after the
+one-beat frame's tlast, and it becomes the skid beat of the next frame.
+
+A frame that ends while an earlier result is on the result stream is estimated at once. Its result passes to the
+result unit as soon as the earlier result's ninth beat is presented, whether or not that beat has moved, and
+``match_tready`` rises at the second edge after that. From the end of that estimation until then ``match_tready``
+stays low, except while the tail of an overrun is discarded. While a ninth beat is held, one result can wait in the
+result unit and one more in the estimator.
 
 Result stream
 -------------
@@ -250,7 +259,8 @@ and ``result_tready`` are both high, and the next beat is presented from that ed
 
 h33 is 1 and is not sent. Each coefficient is a signed 16-bit code q with value q x 2\ :sup:`-13` (range -4 to just
 below 4), converted exactly to FP32, and a zero code is sent as +0 (0x00000000). A frame of fewer than four matches gives
-the identity (h11 = h22 = 1.0, all others +0) with count 0, without estimation.
+the identity (h11 = h22 = 1.0, all others +0) with count 0, without estimation. Its ``result_tvalid`` rises at the
+fourth ``core_clk`` edge after its last beat moves, unless an earlier result still waits.
 
 The count beat tells how the estimate ended, so that a reader can pair the stop with its result even after the
 statistics registers have cleared for the next frame.
@@ -292,9 +302,11 @@ result when the estimator hands it to the result unit, so a result that waits fo
 keeps its own, and a frame of fewer than four matches sends zeros whatever the statistics hold. The coefficients and
 every field of the count beat are bit-exact against the reference model.
 
-This is version 3 of the block (release 1.4). Version 2 (releases 1.2 and 1.3) sent bit 14 as 0 and ID_STATUS read
-0x5A484720; version 1 (release 1.1) sent the inlier count zero-extended to 32 bits in beat 8, and ID_STATUS read
-0x5A484710. Everything else is the same in all three versions.
+This is version 4 of the block (release 1.4.1 at 1.0 GHz and release 1.5.1 at 1.2 GHz). Version 3 (releases 1.4 and 1.5)
+read ID_STATUS 0x5A484730, and in rare cases hung at the draw limit or lost the register port to a reset asserted close
+to a clock edge (integration notes, section Version 4). Version 2 (releases 1.2 and 1.3) also sent bit 14 as 0 and
+read 0x5A484720. Version 1 (release 1.1) also sent the inlier count zero-extended to 32 bits in beat 8, and read
+0x5A484710. The interface is otherwise the same in all four versions.
 
 Register port
 -------------
@@ -334,8 +346,8 @@ Registers marked RAZ/WI read as zero and ignore writes. Writes to read-only regi
    * - 0x000
      - ID_STATUS
      - RO
-     - 0x5A484730
-     - [31:8] identifier 0x5A4847, [7:4] version 3, [3:1] 0, [0] CORE_READY
+     - 0x5A484740
+     - [31:8] identifier 0x5A4847, [7:4] version 4, [3:1] 0, [0] CORE_READY
    * - 0x001
      - CTRL
      - RW
@@ -448,15 +460,22 @@ Registers marked RAZ/WI read as zero and ignore writes. Writes to read-only regi
      -
 
 CORE_READY is 1 while the core is out of reset as seen in the ``reg_clk`` domain. It reads 0 from the assertion of
-``core_rst_n`` until two ``reg_clk`` edges after its release.
+``core_rst_n`` until two ``reg_clk`` edges after its release. An ID_STATUS read returns CORE_READY as it stands just
+before the edge that raises ``reg_ack``.
 
-The schedule lives in an SRAM, which no reset initializes. Word p grows the sample pool: once the frame's draw count
+STATUS.LOADING is 1 while a frame is partly written to the banks, ESTIMATING from the estimation start until its
+result passes to the result unit, and RESULT_PENDING from the end of an estimation until the ninth beat of the last
+result has moved.
+
+The schedule lives in an SRAM, which no reset initializes. The schedule keeps its words through either reset. A
+schedule write pending when ``core_rst_n`` asserts may or may not take effect. Word p grows the sample pool: once the frame's draw count
 reaches T\ :sub:`p`, the sampler moves on to word p + 1, and while word p is in use samples are drawn from the first
 n\ :sub:`p` matches, taken as at least 4 and at most N. Past the last word in use the pool is all N matches. The
 Specification, section Sampler, gives the exact rule.
 
 The configuration registers (0x003 to 0x009) are copied when estimation starts, so a frame is estimated with the values
-that held at its start. STAT_FRAMES counts from the core reset. The other statistics (0x011 to 0x01A) are per frame. They
+that held at its start. Estimation starts at the second ``core_clk`` edge after the edge at which the frame's last
+beat, or its 2,048th, moves. The configuration is copied and the statistics clear at that edge. STAT_FRAMES counts from the core reset. The other statistics (0x011 to 0x01A) are per frame. They
 clear when a frame ends and its estimation starts, a frame of fewer than four matches included, and hold their
 values after it ends, so they can be read while the next frame loads.
 
@@ -470,7 +489,9 @@ that completes outside refits. A pass abandoned by a freeze or a stop adds nothi
 register.
 
 Scoring cycles are the ``core_clk`` cycles from the first cycle of the frame's first scoring pass to the cycle in which
-the count of the last hypothesis is known, less the refit cycles. Refit cycles run from the cycle after a count
+the count of the last hypothesis is known, less the refit cycles. Both the first cycle and the cycle in which the
+count is known are counted, so k passes back to back give k P + 14 cycles (P from the specification, section Lane
+rate), or k P + 15 when the pass's last match is issued in the second cycle of its group. Refit cycles run from the cycle after a count
 comparison finds a new best until the cycle in which the frozen or next hypothesis restarts at match 0, or until
 estimation ends if no hypothesis is left.
 
@@ -493,12 +514,15 @@ Concurrent requests
    * - Statistics read during estimation
      - The read returns the running value at the time the core performs the access.
    * - Result held by back-pressure while the next frame arrives
-     - The next frame is loaded and estimated. Its result waits until the ninth beat of the previous result has gone,
-       then follows it without reordering. No beat is dropped or repeated.
+     - The next frame is loaded and estimated. Its result passes to the result unit once the previous result's ninth
+       beat is presented and follows it without reordering. While a ninth beat is held, one result can wait in the
+       result unit and one more in the estimator. No beat is dropped or repeated.
    * - A frame of more than 2,048 beats, or with ``match_tlast`` missing
      - The frame ends at its 2,048th beat, N = 2,048, and estimation starts. The following beats are accepted and
-       discarded up to and including the next beat with ``match_tlast``, and STATUS.OVERRUN is set. ``match_tready``
-       stays high during the discard although estimation runs. The next frame starts with the beat after that one.
+       discarded up to and including the next beat with ``match_tlast``. OVERRUN is set at the edge at which the
+       overrun frame's estimation starts. ``match_tready`` stays high for the whole discard, although estimation runs,
+       also while the overrun frame's result waits behind an earlier one. The next frame starts with the beat after
+       that one.
    * - STATUS.OVERRUN set by a frame in the cycle in which a write of 1 clears it
      - The flag stays set, so the new overrun is not lost.
 
@@ -521,8 +545,8 @@ may stop and start again before or after the release.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - All core state returns to its reset value: the registers of the map (except the schedule SRAM, whose contents are
-       not initialized), the frame being loaded, the estimation and any result not yet sent. ``match_tready`` and
+     - All core state returns to its reset value: the registers of the map (except the schedule SRAM, which keeps its
+       words, and a schedule write pending at the assertion may or may not take effect), the frame being loaded, the estimation and any result not yet sent. ``match_tready`` and
        ``result_tvalid`` are low from the assertion. A result beat is never presented again after the reset. ID_STATUS
        is still answered, with CORE_READY 0. A register access to any other address that is pending when the reset
        asserts is not acknowledged. If ``reg_req`` is still high after the reset ends, the access is performed anew.
@@ -563,7 +587,9 @@ The core performs the access at the third ``core_clk`` edge after the edge that 
 held just before that edge, and a write takes effect at it. For every address but the schedule, the core answers at
 the next ``core_clk`` edge, and ``reg_ack`` rises at the third ``reg_clk`` edge after that answer. A write that sets
 CTRL.ENABLE while the ingest is idle raises ``match_tready`` at the second ``core_clk`` edge after the one that performs
-it, so the first beat can be taken at the third.
+it, so the first beat can be taken at the third. A write that clears it lowers ``match_tready`` at the second edge after
+the one that performs it. A beat that moves at the first edge after the perform edge starts a frame that is loaded to
+its end, and one that moves at the second waits as a skid beat until ENABLE is 1.
 
 At the clocks' own periods the core takes an access in at the first ``core_clk`` edge after the start edge. It performs
 the access at the fourth ``core_clk`` edge after the start edge, and ``reg_ack`` rises at the fourth ``reg_clk`` edge
@@ -613,19 +639,19 @@ release, the access waits for the core, and both ``reg_ack`` and ``match_tready`
 Speed grade 1.2 GHz
 -------------------
 
-Release 1.5 is the block's 1.2 GHz part. It has the ports, pin positions, outline and function of release 1.4
-(version 3, ID_STATUS 0x5A484731), and it drops into the same place in the parent's floorplan. ``core_clk`` runs at
+Release 1.5.1 is the block's 1.2 GHz part. It has the ports, pin positions, outline and function of release 1.4.1
+(version 4, ID_STATUS 0x5A484741 once the core is out of reset), and it drops into the same place in the parent's floorplan. ``core_clk`` runs at
 833 ps. ``reg_clk`` and the test clocks are unchanged. The port budgets stay in nanoseconds (350 ps on the match
 stream, 550 ps on the result stream, 1.6 ns each way on the register port), and the scan ports have a quarter of the
 period (208 ps of ``core_clk``).
 
 Every cycle count of this document holds in ``core_clk`` cycles, the stop decision to the first result beat, the
 ENABLE write to the first match beat, the edge at which the core leaves reset and the ``match_tready`` pattern after a
-``tlast`` beat included. STAT_FRAMES returns the value of version 3 in every cycle. The counts in nanoseconds of
+``tlast`` beat included. STAT_FRAMES returns the value of the 1.0 GHz part in every cycle. The counts in nanoseconds of
 section `First cycles after a reset`_ are those of the 1.0 GHz part. The reset lengths are unchanged, and at 833 ps the
 20 ns span 24 ``core_clk`` edges.
 
 The register port's handshake is unchanged, but the core's answer reaches the ``reg_clk`` side earlier, so at some
 phases of ``reg_clk`` ``reg_ack`` rises one ``reg_clk`` edge earlier than at 1.0 GHz. The host waits for ``reg_ack``
-as before. The grade has timing models of its own (LEF, Liberty at SS and FF, and the SDC of each mode in
-views/release-1.5), whose arcs differ from release 1.4's.
+as before. The 1.2 GHz part has timing models of its own (LEF, Liberty at SS and FF, and the SDC of each mode in
+views/release-1.5.1), whose arcs differ from release 1.4.1's.

@@ -554,7 +554,8 @@ pipeline equal to the sequence.
    the count of a pass is known after the next pass has started, so without this rule a third hypothesis would enter
    the lanes while the first could still become a new best.
 2. A sample is drawn only after a queue slot has been reserved for its hypothesis. The broadcast holds two ready
-   hypotheses. A rejected attempt returns its slot. Without the rule a finished attempt could find the queue full
+   hypotheses. A rejected attempt returns its slot, and a reject and a pass start in the same cycle return one
+   slot each. Without the rule a finished attempt could find the queue full
    while the refit waits for the solver, and the block would hang.
 3. A pending refit gets the solver before any new attempt. An attempt already running finishes first.
 4. On a new best, the pass in the lanes is frozen, which means it is ended early and its count is discarded. After the
@@ -587,10 +588,11 @@ copied when estimation starts.
 cycle is held in the skid register and becomes beat 0 of the next frame, which is loaded once the estimation has
 ended. A source that must not run ahead of the result holds ``match_tvalid`` low after the last beat of a frame.
 
-The result unit holds one result. A frame that ends while an earlier result still waits for ``result_tready`` is
-estimated at once, and its result waits in the estimator until the earlier result's ninth beat has gone.
-``match_tready`` stays low from the end of that estimation until its result has moved to the result stream, so at
-most one result waits behind another. The beats of a result are listed in the interface document.
+A frame that ends while an earlier result is on the result stream is estimated at once. Its result passes to the
+result unit as soon as the earlier result's ninth beat is presented, whether or not that beat has moved, and
+``match_tready`` rises at the second edge after that. From the end of that estimation until then ``match_tready``
+stays low, except while the tail of an overrun is discarded. While a ninth beat is held, one result can wait in the
+result unit and one more in the estimator. The beats of a result are listed in the interface document.
 
 The count beat carries the result's inlier count, the stop reason, the refined flag and k, the hypotheses compared
 outside refits. The
@@ -607,7 +609,7 @@ The refined flag is written with the best model and with its priority. The frame
 a refit hypothesis that beats the best count (section `Refit iterations`_) sets it, and a minimal-sample hypothesis
 that beats the best count clears it, so a minimal new best after a refit best leaves 0. It is 0 for a frame whose best
 count stays 0 and for a frame of fewer than four matches. It enters the result unit with the coefficients, like the
-reason and k, and goes out in bit 14 of the count beat (version 3 of the block).
+reason and k, and goes out in bit 14 of the count beat (from version 3 of the block on).
 
 Statistics
 ==========
@@ -623,7 +625,8 @@ addresses are in the register map of the interface document.
    * - Counter
      - Event
    * - draws
-     - draws made, including draws made ahead of a stop and then abandoned
+     - draws made, including draws made ahead of a stop and then abandoned. How many draws are made ahead of a stop,
+       and how many of them are rejected before it, depends on the pipeline's timing.
    * - rejects
      - minimal attempts rejected by the pre-test or late, before the stop
    * - pre-test rejects
@@ -755,7 +758,9 @@ Schedule memory
 
 The schedule is a ``fakeram7_256x32`` behind ``hge_sched_mem``. The sampler's reads have priority. A register access
 waits for a cycle without a sampler read. A register write during estimation is performed, and whether the frame in
-progress reads the old or the new word is free.
+progress reads the old or the new word is free. The SRAM's ``ce_in`` and ``we_in`` come from flops alone, which are
+reset synchronously, so they change only just after ``core_clk`` edges and the schedule keeps its words through
+either reset.
 
 Sampler unit
 ------------
@@ -902,7 +907,7 @@ forms each flop's next value twice, once for a beat that is taken and once for o
 ``result_tlast`` and the flop behind the ``result_tvalid`` gate drive only their ports, and internal copies of the
 valid and last flags serve the handshake. The STAT_FRAMES count takes the ninth beat's acceptance through a flop
 before its clock gate, and its read adds that flop while the count has not yet moved, so a read returns the value of
-version 3 in every cycle.
+the 1.0 GHz part in every cycle.
 
 Register port
 -------------
@@ -913,6 +918,12 @@ two-flop synchronizer, and the access reaches ``hge_core_regs`` as a one-cycle r
 response flips the completion toggle back with the read data held beside it, and a two-flop synchronizer in
 ``reg_clk`` raises ``reg_ack``. A schedule word takes a few ``core_clk`` cycles more than a register, because it
 waits for a free SRAM cycle. The ``reg_ack`` timing is given in the interface document.
+
+The copy of the other domain's reset asserts between edges, so its term reaches only flops that it also clears (in
+``core_clk`` the seen toggle, ``req_valid`` and the reply flag, in ``reg_clk`` the request toggle and the busy flag) and
+the acknowledge, which it blocks at once. The held words, the request and the read data load without it, and the core side marks an access
+outstanding from the cycle in which ``req_valid`` presents it. An access hit by a reset at the edge that takes it in or
+sees its completion is therefore performed and answered whole or not at all.
 
 Resets
 ======
@@ -962,7 +973,7 @@ Clocks and modes
      - 10 ns
      - register port only
 
-The 1.2 GHz grade (release 1.5) runs ``core_clk`` at 833 ps in mode func with the same uncertainty. ``reg_clk`` and
+The 1.2 GHz part (releases 1.5 and 1.5.1) runs ``core_clk`` at 833 ps in mode func with the same uncertainty. ``reg_clk`` and
 mode shift are unchanged.
 
 The two clocks are asynchronous and never timed together. Each crossing passes a two-flop synchronizer or is a bus
@@ -1626,7 +1637,7 @@ repaired at placement.
 Stage budget of the 1.2 GHz grade
 ---------------------------------
 
-Release 1.5 implements version 3 afresh with ``core_clk`` at 833 ps, at the same corner, derates and uncertainty. The
+The 1.2 GHz part implements the RTL afresh (version 3 in release 1.5, version 4 in release 1.5.1) with ``core_clk`` at 833 ps, at the same corner, derates and uncertainty. The
 same derivation leaves about 606 ps of logic a stage.
 
 .. list-table:: One core_clk stage of the grade at SS, 0.63 V, 100 C
