@@ -3,12 +3,13 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
 # A stamp holds the checksum of a file and is rewritten only when the content
-# changes, so a stage is redone for a changed input, not for a newer date.
+# changes, so a stage is redone for a changed input, not for a newer date. Its
+# scratch file carries the process number, since two makes may stamp one file.
 STAMP_DIR := $(BUILD)/stamps
 stamp = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
 $(STAMP_DIR)/%.sha: % FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@; }
+	@sha256sum $< > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@; }
 .PHONY: FORCE
 FORCE:
 
