@@ -39,12 +39,12 @@ $(V4_SRC)/applied.txt: $(ECO2_SRC)/applied.txt $(call stamp,$(V4_PATCHES))
 
 # the grade's copy (version 3 with the grade's patch), then version 4's RTL
 # patch; its RTL list names its own folder, and its bench, model and cases are
-# version 4's
+# version 4's, copied beside the RTL for the benches that run from the copy's root
 $(V4G_SRC)/applied.txt: $(GRADE_SRC)/applied.txt $(V4_SRC)/applied.txt $(call stamp,$(V4_RTL_PATCH) grade/design_list.py)
 	rm -rf $(V4G_DIR)/src.new
 	mkdir -p $(V4G_DIR)/src.new
 	cd $(GRADE_SRC) && cp -r rtl $(abspath $(V4G_DIR))/src.new/
-	cp $(V4_SRC)/design.json $(V4G_DIR)/src.new/design.json
+	cd $(V4_SRC) && cp -r tb tests model design.json $(abspath $(V4G_DIR))/src.new/
 	python3 grade/design_list.py $(V4G_DIR)/src.new/design.json $(V4_LISTED)/rtl/ $(V4G_LISTED)/rtl/
 	patch -p1 -s --no-backup-if-mismatch -d $(V4G_DIR)/src.new < $(V4_RTL_PATCH)
 	! find $(V4G_DIR)/src.new -name '*.rej' -o -name '*.orig' | grep .
@@ -168,11 +168,12 @@ doc/$(1)_routed.png: $(2)/layout/final.def flow/picture.tcl
 	cp $(2)/picture/routed.png $$@
 endef
 
-# the 1.0 GHz part: the release's constraints and settings; skew no worse than
-# release 1.4's 30.9 ps at SS
-$(eval $(call v4_part,v4,$(V4_DIR),constraints,,flow/views.tcl,V4_RTL,31,,$(V4_SRC)))
-# the 1.2 GHz part: the grade's constraints, settings and SLVT plan, and no
-# CKINVDC cells in repair
+# the 1.0 GHz part: the release's constraints, version 4's settings; skew no
+# worse than release 1.4's 30.9 ps at SS
+$(eval $(call v4_part,v4,$(V4_DIR),constraints,flow/settings_v4.tcl,flow/views.tcl,V4_RTL,31,,$(V4_SRC)))
+# the 1.2 GHz part: the grade's constraints, settings and SLVT plan, and version
+# 4's settings, which its own file sources
+$(V4G_DIR)/layout/floorplan.def: $(call stamp,flow/settings_v4.tcl)
 $(eval $(call v4_part,v4g,$(V4G_DIR),$(GRADE_CONSTRAINTS),flow/settings_v4g.tcl,flow/views_1g2.tcl,V4G_RTL,$(GRADE_SKEW_LIMIT),$(GRADE_SLVT_PLAN),$(V4G_SRC)))
 
 # the grade's stop bench on both parts' copies, with version 4's cases
