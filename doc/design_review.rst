@@ -122,7 +122,10 @@ Cases from the second review
      - Held address, write data and read data have no reset. Each side blocks its toggle detector as soon as either
        reset asserts (the other domain's reset arrives through an asynchronous-assertion synchronizer), and the toggles
        are cleared only behind that block.
-     - Port unit bench and bench run ``crossing``: each reset asserted in each cycle of a transfer. State: passed.
+     - Port unit bench and bench run ``crossing``: each reset asserted in each cycle of a transfer. These runs see
+       every flop take the reset at once, so they could not show a capture split by a reset inside the capture
+       window, which version 3 had (V4-2). ``make v4-crossing`` takes each flop's value from before or after the
+       reset, subset by subset. State: passed on version 4; version 3 fails it (``make v4-crossing-broken``).
    * - RC-2
      - On short frames three hypotheses start back to back, and a new best is lost because one refit source register
        serves two hypotheses awaiting their counts.
@@ -134,7 +137,10 @@ Cases from the second review
      - high
      - A sample is drawn only after a queue slot is reserved for its hypothesis, and a pending refit gets the solver
        before any new attempt.
-     - Bench runs ``workload`` and ``refits`` with their watchdogs. State: passed.
+     - Bench runs ``workload`` and ``refits`` with their watchdogs. Neither met a reject and a pass start in one
+       cycle before the draw limit, where version 3 hung (V4-1). The cases slot_long and slot_short do, in the core
+       unit bench at LANES 3 to 6 (``make v4-slot-bench``) and at the end of bench run ``refits``. State: passed on
+       version 4; version 3 hangs (``make v4-slot-bench-broken``).
 
 Findings from later work
 ------------------------
@@ -495,3 +501,52 @@ the row names another.
      - low
      - The flop stands in the register block, and the result unit's ports behave as version 3's.
      - ``make grade-unit-benches``: version 3's core, port and result benches on the grade's copy. State: passed.
+
+Findings of version 4
+---------------------
+
+Version 4 mends three faults of version 3 in both parts, releases 1.4.1 (1.0 GHz) and 1.5.1 (1.2 GHz), each laid out
+afresh from RTL. V4-4 came up in the layout. The states are those of the run record (runs/version-4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, state
+   * - V4-1
+     - A reject that ends in the cycle in which a queued hypothesis starts its pass returns one queue reservation for
+       the two events. The count stays one high, and a frame ended by the draw limit never finishes.
+     - high
+     - The reservation count subtracts the reject and the pass start separately. No other counter or flag of the
+       control takes two events in one cycle into one term.
+     - ``make v4-slot-bench`` (slot_long and slot_short at LANES 3 to 6 on both parts' RTL) and bench run
+       ``refits``; fault ``v4_lost_slot``. State: passed.
+   * - V4-2
+     - A reset of one domain that asserts just before the other domain's edge reaches the flops of that edge at
+       different times. The core side can keep an access outstanding that it never performs, or perform one with a
+       mixed address or data, and the register side can acknowledge a read of a mixed word.
+     - high
+     - The other domain's reset term reaches only flops that it also clears, and the acknowledge, which it blocks.
+       The held words, the request and the read data load without it, and the core side marks an access
+       outstanding from its ``req_valid`` cycle.
+     - ``make v4-crossing`` (5,408 trials at the take-in and completion edges, each reset alone, reads and writes);
+       fault ``v4_take_in_split``. Metastability and a release inside the window are not modelled. State: passed.
+   * - V4-3
+     - The schedule SRAM's ``ce_in`` took the core reset synchronizer's output, which falls between edges, so a reset
+       could change ``ce_in`` inside the macro's 50 ps window and corrupt a schedule word.
+     - high
+     - ``ce_in`` and ``we_in`` come from flops alone. The match banks keep their reset term, since a core reset
+       discards their frame.
+     - ``make v4-sched-enable`` (120 resets 0.05 to 0.95 ns after an edge during schedule reads and writes);
+       fault ``v4_sched_enable``. State: passed.
+   * - V4-4
+     - Timing repair of the 1.2 GHz part put a CKINVDC inverter between the last register of a scan chain and its
+       scan output. The final stage traces chains through BUF, HB and INV cells only and stopped.
+     - medium
+     - The 1.2 GHz part's settings leave CKINVDC cells out of repair. The 1.0 GHz part's layout traced clean and
+       keeps the release's settings.
+     - The final stage's chain trace and ``make v4g-scan-shift``. State: passed.
