@@ -176,6 +176,20 @@ $(eval $(call v4_part,v4,$(V4_DIR),constraints,flow/settings_v4.tcl,flow/views.t
 $(V4G_DIR)/layout/floorplan.def: $(call stamp,flow/settings_v4.tcl)
 $(eval $(call v4_part,v4g,$(V4G_DIR),$(GRADE_CONSTRAINTS),flow/settings_v4g.tcl,flow/views_1g2.tcl,V4G_RTL,$(GRADE_SKEW_LIMIT),$(GRADE_SLVT_PLAN),$(V4G_SRC)))
 
+# the sequential proofs of the surviving mutants on each part's RTL, from a
+# folder whose rtl/ is the part's and whose tb/ is version 4's
+.PHONY: v4-formal-mutants
+v4-formal-mutants: v4-src v4g-src
+	for part in v4 v4g; do \
+	  root=$(BUILD)/$$part/formal; \
+	  rm -rf $$root && mkdir -p $$root || exit 1; \
+	  ln -s $(abspath $(BUILD))/$$part/src/rtl $$root/rtl; \
+	  ln -s $(abspath $(V4_SRC))/tb $$root/tb; \
+	  ln -s $(CURDIR)/formal $$root/formal; \
+	  $(MAKE) --no-print-directory -C $$root -f $(CURDIR)/formal/formal.mk formal-mutants \
+	    BUILD=build RTL_FILES="$(V4_RTL_FILES)" || exit 1; \
+	done
+
 # the grade's stop bench on both parts' copies, with version 4's cases
 V4_STOP_DIR ?= $(V4_DIR)/stopbench
 
