@@ -69,3 +69,31 @@ zumaia_hge_spares,setup_slack_ns,0.03411
 zumaia_hge_spares,synth_cells,64697
 zumaia_hge_spares,timed_endpoints,67006
 zumaia_hge_spares,wire_length_um,586482
+zumaia_hge_v4,bench_lane_rate,0.4988
+zumaia_hge_v4,cell_area_um2,12378.8
+zumaia_hge_v4,core_area_um2,44239.2
+zumaia_hge_v4,die_area_um2,46084.5
+zumaia_hge_v4,excepted_endpoints,348
+zumaia_hge_v4,exceptions,8
+zumaia_hge_v4,hold_slack_ns,0.007923
+zumaia_hge_v4,max_delays_ns,1
+zumaia_hge_v4,period_ns,1
+zumaia_hge_v4,power_mw,59.4133
+zumaia_hge_v4,setup_slack_ns,0.039707
+zumaia_hge_v4,synth_cells,64152
+zumaia_hge_v4,timed_endpoints,67014
+zumaia_hge_v4,wire_length_um,591731
+zumaia_hge_v4g,bench_lane_rate,0.4988
+zumaia_hge_v4g,cell_area_um2,12770.9
+zumaia_hge_v4g,core_area_um2,44239.2
+zumaia_hge_v4g,die_area_um2,46084.5
+zumaia_hge_v4g,excepted_endpoints,348
+zumaia_hge_v4g,exceptions,8
+zumaia_hge_v4g,hold_slack_ns,0.005068
+zumaia_hge_v4g,max_delays_ns,0.833
+zumaia_hge_v4g,period_ns,0.833
+zumaia_hge_v4g,power_mw,72.9239
+zumaia_hge_v4g,setup_slack_ns,0.019074
+zumaia_hge_v4g,synth_cells,67509
+zumaia_hge_v4g,timed_endpoints,67026
+zumaia_hge_v4g,wire_length_um,586209
