@@ -4,12 +4,10 @@ Integration notes
 Zumaia-HGE is delivered as one flat hard macro for ASAP7. It is an L-shaped block of 237.06 × 194.40 µm with nine
 SRAMs inside, two asynchronous clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz), one active-low reset for
 each, and 40 scan chains. These notes give what a chip integrator needs beyond the ports, the register map and the
-handshakes, which the Interface document specifies. Measured figures come from the routed layout of release 1.1
-(commit ccce1d4), which is byte for byte that of release 1.0 (commit 91d0ecf). A figure that names run signoff-2 was
-read on the earlier build of commit b8014a8 and is repeated by the release run. The shipped block is release 1.3,
-which is that layout with ECO 1 (release 1.2, section `ECO 1`_) and then with spare cells (section `Spare cells`_):
-where the ECO or the spares moved a figure, sections `ECO 1`_, `Spare cells`_ and `Sign-off`_ give the figure of the
-release concerned; the others hold for all three releases.
+handshakes, which the Interface document specifies. The shipped parts are version 4: release 1.4.1 at 1.0 GHz and
+release 1.5.1 at 1.2 GHz, each laid out from RTL on this outline and pin map. Section `Version 4`_ gives their
+figures. The other sections give the figures of release 1.1's routed layout (commit ccce1d4), and sections `ECO 1`_,
+`Spare cells`_, `Metal-only ECO 2`_ and `Speed grade 1.2 GHz`_ those of releases 1.2 to 1.5, where they moved.
 
 Outline
 -------
@@ -1347,3 +1345,63 @@ the scan enable pins between 0.012 and 1.215 ns at SS and between 0.005 and 0.54
 ``core_clk`` edge would miss hold by 0.332 ns at SS. At the macro's pins a change must therefore come at least 0.35 ns
 after a rising edge of either clock and at least 1.25 ns before the next one, which a change at the falling edge of a
 10 ns test clock meets.
+
+Version 4
+---------
+
+Releases 1.4.1 (1.0 GHz) and 1.5.1 (1.2 GHz) are version 4 of the block, ID_STATUS 0x5A484740 (0x5A484741 with the
+core out of reset). Each is laid out afresh from RTL on the outline, pins, pin order and supply straps of releases 1.4
+and 1.5, which it replaces as a drop-in: the abstract of each has the size and every pin of release 1.4's (``make
+v4-check-views``, ``make v4g-check-views``). Their views are committed under views/release-1.4.1/ and
+views/release-1.5.1/. The ports, cycle counts and registers are those of version 3, and three faults are mended.
+
+* A frame ended by the draw limit always finishes. In version 3 a reject and a pass start in the same cycle could
+  leave it estimating for good.
+* A reset of one domain that asserts close to an edge of the other leaves the register port answering every later
+  access, and an access that it hits is performed whole or not at all.
+* The schedule keeps its words through either reset, and a schedule write pending at a core reset may or may not take
+  effect.
+
+The figures below come from the development sign-off runs recorded in runs/signoff.csv and runs/version-4.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4.1, 1.0 GHz
+     - Release 1.5.1, 1.2 GHz
+   * - setup slack at SS, mode func
+     - +0.040 ns
+     - +0.019 ns
+   * - hold slack at FF
+     - +0.008 ns
+     - +0.005 ns
+   * - power on the workload at TT
+     - 59.4 mW at 1.0 GHz
+     - 72.9 mW at 832 ps
+   * - static drop, worse rail
+     - 1.31% (9.14 mV)
+     - 1.38% (9.69 mV)
+   * - clock skew at the registers, SS
+     - 24.6 ps
+     - 25.0 ps
+   * - SLVT share of the cells
+     - 0.1%
+     - 10.7% (plan 20%)
+   * - scan flops in 40 chains
+     - 16,261
+     - 16,264
+   * - reset pin to synchronizer, worst at SS
+     - 85 ps (``core_rst_n``)
+     - 242 ps (``core_rst_n``)
+
+Reset bound. Within the macro's bound of one ``core_clk`` period on each reset input, the parent bounds its reset paths
+to the pins by 915 ps for release 1.4.1 and by 591 ps for release 1.5.1 (``make grade-reset-bound`` with each part's
+views), with the disabled checks of section `Resets`_.
+
+Scan enable. Measured on each part's routed parasitics (``make v4-scan-enable-timing``, ``make
+v4g-scan-enable-timing``), a ``scan_en`` change reaches the scan enable pins by 1.376 ns at SS in release 1.4.1 and by
+1.686 ns in release 1.5.1, and one launched at a ``core_clk`` edge would miss hold by up to 0.313 ns. At the macro's
+pins a change must come at least 0.35 ns after a rising edge of either clock and at least 1.75 ns before the next one,
+which a change at the falling edge of a 10 ns test clock meets.
