@@ -308,10 +308,47 @@ record below the table where it decided something.
      - release sign-off of the grade
      - +0.027
      - 0
-     - +0.006396CELL
+     - +0.006
      - 0
      - DRC and LVS passed
      - SIGNOFF PASS with --release, 32 passed; not applicable: antenna, levels
+   * - version 4, 1.0 GHz part, first whole sign-off run (stopped after the timing checks)
+     - 05f69fc
+     - layout from RTL, sign-off through timing
+     - +0.024 (final stage)
+     - 0
+     - passed (slack check)
+     - 0
+     - LVS passed
+     - electrical failed: both reset pins met two synchronizer flops and a buffer (port_buffers)
+   * - version 4, 1.2 GHz part, whole sign-off run with --record
+     - 05f69fc (layout equal to a47b046's)
+     - layout from RTL, sign-off
+     - +0.019
+     - 0
+     - +0.005
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS, 31 passed; record written
+   * - version 4, 1.0 GHz part, whole sign-off run with --record after the reset port buffers
+     - a47b046
+     - layout from RTL, sign-off
+     - +0.040
+     - 0
+     - +0.008
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS, 30 passed; record written
+   * - make signoff RELEASE=1 on a clean build (releases 1.4.1 and 1.5.1)
+     - 4b540e3
+     - layouts from RTL, project checks, release sign-off of both parts
+     - +0.040 (1.4.1), +0.019 (1.5.1)
+     - 0
+     - +0.008 (1.4.1), +0.005 (1.5.1)
+     - 0
+     - DRC and LVS passed
+     - SIGNOFF PASS with --release: zumaia_hge_v4 31 passed, zumaia_hge_v4g 32 passed; routed DEFs equal the
+       development builds'
 
 Records
 -------
@@ -348,3 +385,7 @@ Records
   and the open points.
 - ``release-1.5.rst``: release 1.5: the steps on the clean build, the verdicts, the routed DEFs' checksums of all five
   releases, the grade's check table, figures, the views and what changed since 1.4.
+- ``version-4.rst``: version 4 in both parts: the faults and mends, the tests against version 3 and version 4, the
+  two layout faults and their settings, the development sign-off figures.
+- ``release-1.4.1.rst``: releases 1.4.1 and 1.5.1: the steps on the clean build, the verdicts of ``make signoff``,
+  the figures and the views.

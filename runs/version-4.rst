@@ -121,4 +121,5 @@ The 1.2 GHz part's worst setup path is release 1.5's, from ``result_tready`` to 
 1.0 GHz part's worst setup path is a lane's multiply (+0.040 ns). Both --record runs wrote the rows of runs/signoff.csv.
 Both parts passed every project check (``make v4-checks``, ``make v4g-checks``): view QA 102 items with the drop-in
 comparison, skew 24.6 and 25.0 ps at SS, SLVT 0.1% and 10.7%, scan shift through 16,261 and 16,264 flops, and the
-four-state check. CI's run of a clean clone of 1c49dda passed in 1,892 s with the machine loaded by both sign-offs.
+four-state check. CI's run of a clean clone of 1c49dda passed in 1,892 s with the machine loaded by both sign-offs, and one of
+4b540e3 in 1,701 s beside the release run (runs/release-1.4.1.rst).
