@@ -547,6 +547,5 @@ afresh from RTL. V4-4 came up in the layout. The states are those of the run rec
      - Timing repair of the 1.2 GHz part put a CKINVDC inverter between the last register of a scan chain and its
        scan output. The final stage traces chains through BUF, HB and INV cells only and stopped.
      - medium
-     - The 1.2 GHz part's settings leave CKINVDC cells out of repair. The 1.0 GHz part's layout traced clean and
-       keeps the release's settings.
+     - Both parts' repair goes without CKINVDC cells (flow/settings_v4.tcl).
      - The final stage's chain trace and ``make v4g-scan-shift``. State: passed.
