@@ -56,3 +56,7 @@ A clean clone of commit ae533df, release 1.3, ran .ci/run in 1,101 s (18 minutes
 of only PATH, the kit and flow paths and an empty HOME (CI was not set), while the release runs of releases 1.2 and
 1.3 held ten further cores; the mutants of both configurations passed. It was not run on an idle machine. CI is the
 same target as in release 1.2: the spare configuration is no part of it.
+
+A clean clone of commit 9f222f2 (two document passages on top of releases 1.4.1 and 1.5.1, commit 4b540e3, with
+nothing that CI builds changed) ran .ci/run from 08:25:37 to 08:47:28 UTC on 2026-12-27 (1,311 s, 22 minutes) and
+exited 0, with an environment of only PATH, the kit and flow paths and an empty HOME, while nothing else ran.
